@@ -1,0 +1,241 @@
+// ----------------------------------------------------------------------------
+// mee_md.v   Metadata port, command order and read assembly
+// ----------------------------------------------------------------------------
+
+module mee_md (
+    input  wire           clk,
+    input  wire           rst_n,
+
+    input  wire [2:0]     client_valid,
+    output wire [2:0]     client_ready,
+    input  wire [2:0]     client_write,
+    input  wire [119:0]   client_addr,
+    input  wire [17:0]    client_tag,
+    input  wire [1535:0]  client_wdata,
+    input  wire [191:0]   client_wstrb,
+
+    output reg            line_valid,
+    output reg  [5:0]     line_tag,
+    output wire [511:0]   line_data,
+
+    output wire           md_cmd_valid,
+    input  wire           md_cmd_ready,
+    output wire           md_cmd_write,
+    output wire [39:0]    md_cmd_addr,
+    output wire [5:0]     md_cmd_tag,
+    output wire           md_wd_valid,
+    input  wire           md_wd_ready,
+    output wire [255:0]   md_wd_data,
+    output wire [31:0]    md_wd_strb,
+    output wire           md_wd_last,
+    input  wire           md_rd_valid,
+    output wire           md_rd_ready,
+    input  wire [255:0]   md_rd_data,
+    input  wire [5:0]     md_rd_tag,
+    input  wire           md_rd_last
+);
+
+    localparam CMD_DEPTH  = 2;
+    localparam BEAT_DEPTH = 4;
+
+    integer k;
+
+    // ------------------------------------------------------------------------
+    // Client arbitration
+    // ------------------------------------------------------------------------
+
+    // Space is judged on registered occupancy only, so a grant never depends
+    // on the DRAM controller's ready in the same cycle.
+    reg  [1:0] cmd_count;
+    reg  [2:0] beat_count;
+    reg  [1:0] last_client;
+    reg  [2:0] grant;
+    reg  [1:0] grant_index;
+
+    wire cmd_space  = (cmd_count < CMD_DEPTH);
+    wire beat_space = (beat_count <= BEAT_DEPTH - 2);
+
+    wire [2:0] eligible = client_valid & ~(client_write & {3{~beat_space}}) & {3{cmd_space & rst_n}};
+
+    always @(*) begin
+        grant       = 3'b000;
+        grant_index = 2'd0;
+        case (last_client)
+            2'd0: begin
+                if (eligible[1]) begin
+                    grant       = 3'b010;
+                    grant_index = 2'd1;
+                end else if (eligible[2]) begin
+                    grant       = 3'b100;
+                    grant_index = 2'd2;
+                end else if (eligible[0]) begin
+                    grant       = 3'b001;
+                    grant_index = 2'd0;
+                end
+            end
+            2'd1: begin
+                if (eligible[2]) begin
+                    grant       = 3'b100;
+                    grant_index = 2'd2;
+                end else if (eligible[0]) begin
+                    grant       = 3'b001;
+                    grant_index = 2'd0;
+                end else if (eligible[1]) begin
+                    grant       = 3'b010;
+                    grant_index = 2'd1;
+                end
+            end
+            default: begin
+                if (eligible[0]) begin
+                    grant       = 3'b001;
+                    grant_index = 2'd0;
+                end else if (eligible[1]) begin
+                    grant       = 3'b010;
+                    grant_index = 2'd1;
+                end else if (eligible[2]) begin
+                    grant       = 3'b100;
+                    grant_index = 2'd2;
+                end
+            end
+        endcase
+    end
+
+    assign client_ready = grant;
+
+    wire         accept       = |grant;
+    wire         accept_write = client_write[grant_index];
+    wire [39:0]  accept_addr  = client_addr[40*grant_index +: 40];
+    wire [5:0]   accept_tag   = client_tag[6*grant_index +: 6];
+    wire [511:0] accept_data  = client_wdata[512*grant_index +: 512];
+    wire [63:0]  accept_strb  = client_wstrb[64*grant_index +: 64];
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            last_client <= 2'd2;
+        end else if (accept) begin
+            last_client <= grant_index;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Command queue
+    // ------------------------------------------------------------------------
+
+    reg [CMD_DEPTH-1:0] cmd_write_q;
+    reg [39:0]          cmd_addr_q [0:CMD_DEPTH-1];
+    reg [5:0]           cmd_tag_q  [0:CMD_DEPTH-1];
+
+    wire cmd_pop = (cmd_count != 2'd0) & md_cmd_ready & rst_n;
+
+    wire [1:0] cmd_base = cmd_count - {1'b0, cmd_pop};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            cmd_count <= 2'd0;
+        end else begin
+            cmd_count <= cmd_base + {1'b0, accept};
+        end
+    end
+
+    always @(posedge clk) begin
+        for (k = 0; k < CMD_DEPTH; k = k + 1) begin
+            if (accept && (cmd_base == k)) begin
+                cmd_write_q[k] <= accept_write;
+                cmd_addr_q[k]  <= accept_addr;
+                cmd_tag_q[k]   <= accept_tag;
+            end else if (cmd_pop && (k < CMD_DEPTH - 1)) begin
+                cmd_write_q[k] <= cmd_write_q[k+1];
+                cmd_addr_q[k]  <= cmd_addr_q[k+1];
+                cmd_tag_q[k]   <= cmd_tag_q[k+1];
+            end
+        end
+    end
+
+    assign md_cmd_valid = (cmd_count != 2'd0) & rst_n;
+    assign md_cmd_write = cmd_write_q[0];
+    assign md_cmd_addr  = cmd_addr_q[0];
+    assign md_cmd_tag   = cmd_tag_q[0];
+
+    // ------------------------------------------------------------------------
+    // Write data beats
+    // ------------------------------------------------------------------------
+
+    reg [255:0] beat_data_q [0:BEAT_DEPTH-1];
+    reg [31:0]  beat_strb_q [0:BEAT_DEPTH-1];
+    reg         beat_last_q [0:BEAT_DEPTH-1];
+
+    wire beat_pop  = (beat_count != 3'd0) & md_wd_ready & rst_n;
+    wire beat_push = accept & accept_write;
+
+    wire [2:0] beat_base = beat_count - {2'b00, beat_pop};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            beat_count <= 3'd0;
+        end else begin
+            beat_count <= beat_base + {beat_push, 1'b0};
+        end
+    end
+
+    always @(posedge clk) begin
+        for (k = 0; k < BEAT_DEPTH; k = k + 1) begin
+            if (beat_push && (beat_base == k)) begin
+                beat_data_q[k] <= accept_data[255:0];
+                beat_strb_q[k] <= accept_strb[31:0];
+                beat_last_q[k] <= 1'b0;
+            end else if (beat_push && (beat_base + 3'd1 == k)) begin
+                beat_data_q[k] <= accept_data[511:256];
+                beat_strb_q[k] <= accept_strb[63:32];
+                beat_last_q[k] <= 1'b1;
+            end else if (beat_pop && (k < BEAT_DEPTH - 1)) begin
+                beat_data_q[k] <= beat_data_q[k+1];
+                beat_strb_q[k] <= beat_strb_q[k+1];
+                beat_last_q[k] <= beat_last_q[k+1];
+            end
+        end
+    end
+
+    assign md_wd_valid = (beat_count != 3'd0) & rst_n;
+    assign md_wd_data  = beat_data_q[0];
+    assign md_wd_strb  = beat_strb_q[0];
+    assign md_wd_last  = beat_last_q[0];
+
+    // ------------------------------------------------------------------------
+    // Read return assembly
+    // ------------------------------------------------------------------------
+
+    // Beats of one read arrive together, so one half-line register is enough
+    reg         rd_ready_q;
+    reg [255:0] low_half_q;
+    reg [255:0] high_half_q;
+
+    assign md_rd_ready = rd_ready_q & rst_n;
+
+    wire rd_take = md_rd_valid & md_rd_ready;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            rd_ready_q <= 1'b0;
+            line_valid <= 1'b0;
+            line_tag   <= 6'd0;
+        end else begin
+            rd_ready_q <= 1'b1;
+            line_valid <= rd_take & md_rd_last;
+            if (rd_take && md_rd_last) begin
+                line_tag <= md_rd_tag;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rd_take && !md_rd_last) begin
+            low_half_q <= md_rd_data;
+        end
+        if (rd_take && md_rd_last) begin
+            high_half_q <= md_rd_data;
+        end
+    end
+
+    assign line_data = {high_half_q, low_half_q};
+
+endmodule
