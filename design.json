@@ -24,26 +24,76 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "hclk", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "skikda_mee_tb",
-    "files": ["model/mee_ref.sv", "tb/mee_sched_model.sv", "tb/mee_aes_model.sv", "tb/mee_dram_model.sv",
-              "tb/mee_ahb_master.sv", "tb/skikda_mee_tb.sv"],
+    "files": [
+      "model/mee_ref.sv",
+      "tb/mee_bench_pkg.sv",
+      "tb/mee_sched_model.sv",
+      "tb/mee_aes_model.sv",
+      "tb/mee_dram_model.sv",
+      "tb/mee_ahb_master.sv",
+      "tb/skikda_mee_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency", "+test=walks", "+test=writes", "+test=overflow",
-                 "+test=evictions", "+test=tamper", "+test=resets", "+test=csr"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=walks",
+      "+test=writes",
+      "+test=overflow",
+      "+test=evictions",
+      "+test=tamper",
+      "+test=resets",
+      "+test=csr"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/mee_ref.sv",
-  "macros": ["fakeram7_64x256", "fakeram_32x46"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/setup.tcl", "sdc": ["sdc/skikda_mee_func.sdc"]},
-  "goal": {"figure": "verify_cycles_x_lanes", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Cordelia: A Huffmanized Merkle Tree for Secure Memory"]}
+  "flow": {
+    "config": "flow/setup.tcl",
+    "sdc": [
+      "sdc/skikda_mee_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "verify_cycles_x_lanes",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Cordelia: A Huffmanized Merkle Tree for Secure Memory"
+    ]
+  }
 }

@@ -142,7 +142,7 @@ module mee_md (
             if (accept && (cmd_base == k)) begin
                 cmd_write_q[k] <= accept_write;
                 cmd_addr_q[k]  <= accept_addr;
-                cmd_tag_q[k]   <= accept_tag;
+                cmd_tag_q[k]   <= accept_write ? 6'd0 : accept_tag;
             end else if (cmd_pop && (k < CMD_DEPTH - 1)) begin
                 cmd_write_q[k] <= cmd_write_q[k+1];
                 cmd_addr_q[k]  <= cmd_addr_q[k+1];

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module skikda_mee #(
-    parameter HASH_LANES = 4
+    parameter HASH_LANES = 2
 ) (
     input  wire           clk,
     input  wire           hclk,
