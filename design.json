@@ -61,6 +61,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=latency",
@@ -68,8 +69,10 @@
       "+test=writes",
       "+test=overflow",
       "+test=evictions",
+      "+test=evictions +verilator+seed+2",
+      "+test=evictions +verilator+seed+3",
       "+test=tamper",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=csr"
     ]
   },
