@@ -1002,10 +1002,15 @@ module mee_front #(
                             end
                         end
                     end
+                    // A waiting miss can outlive its entry, which a done pulse
+                    // releases and a new request may reuse. Only a miss of the
+                    // entry's own leaf parks it, because only that leaf's walk
+                    // will release it
                     ST_MISS, ST_PARK: begin
                         if (done_valid && (done_leaf == entry_line[e][29:6])) begin
                             entry_state[e] <= done_pass ? ST_LOOKUP : ST_DONE;
-                        end else if (miss_fire && (miss_entry_q == e)) begin
+                        end else if (miss_fire && (miss_entry_q == e)
+                                     && (miss_leaf_q == entry_line[e][29:6])) begin
                             entry_state[e] <= ST_PARK;
                         end
                     end

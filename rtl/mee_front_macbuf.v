@@ -127,6 +127,12 @@ module mee_front_macbuf (
     wire       update_found = update_match[2];
     wire [1:0] update_index = update_match[1:0];
 
+    // A line bound in this cycle is not in buffer_ref until the next one.
+    // Keep it out of the victim choice, or the read would capture the MAC of
+    // the line allocated in its place
+    wire [3:0] bound_now = (bind_valid & bind_match[2]) ? (4'd1 << bind_match[1:0]) : 4'd0;
+    wire [3:0] line_used = buffer_ref | bound_now;
+
     reg       victim_found;
     reg [1:0] victim_index;
     reg [1:0] probe;
@@ -136,7 +142,7 @@ module mee_front_macbuf (
         victim_index = 2'd0;
         for (b = 3; b >= 0; b = b - 1) begin
             probe = victim_ptr + b[1:0];
-            if (!line_pending[probe] && !buffer_ref[probe] && line_valid[probe]) begin
+            if (!line_pending[probe] && !line_used[probe] && line_valid[probe]) begin
                 victim_found = 1'b1;
                 victim_index = probe;
             end

@@ -590,13 +590,13 @@ module top_smoke_tb;
         request(30'd0, 1'b1, 1'b1, 1'b0);
         drain;
         if ((walk_grant[0] - request_cycle != 9) || (walk_grant[1] - request_cycle != 10)
-            || (walk_grant[2] - request_cycle != 11) || (block_pad_cycle - request_cycle != 18)) begin
+            || (walk_grant[2] - request_cycle != 11) || (block_pad_cycle - request_cycle != 19)) begin
             $display("SMOKE FAIL full miss lookups in t+%0d, t+%0d, t+%0d and block pad in t+%0d",
                      walk_grant[0] - request_cycle, walk_grant[1] - request_cycle,
                      walk_grant[2] - request_cycle, block_pad_cycle - request_cycle);
             errors = errors + 1;
         end else begin
-            $display("SMOKE check full miss lookups in t+9, t+10, t+11 and block pad in t+18");
+            $display("SMOKE check full miss lookups in t+9, t+10, t+11 and block pad in t+19");
         end
         for (line = 0; line < 16; line = line + 1) begin
             request(line, 1'b1, 1'b1, 1'b0);
