@@ -185,9 +185,10 @@ the walker and 48 to 63 for the sequencer. A tag is not reused until its answer 
 Pads are returned in the order of their requests. Ciphertext beats carry the tag of their
 request. The two beats of one line are presented back to back, beat 0 first, and lines may
 arrive in any order. The engine holds `aes_pad_ready` high after reset. It drops `aes_ct_ready`
-only for the cycle after a first beat that found no free lane, and never for a second beat or
-a beat of the sequencer. On a sequential read stream it takes a line every 8/`HASH_LANES`
-cycles, which at four lanes would be a beat in every cycle. Ciphertext is expected only for kinds 1, 2 and 3.
+only for the cycle after a first beat that found no free lane, and never for a second beat or a
+beat of the sequencer. On a sequential read stream it takes a line every 8/`HASH_LANES` cycles,
+which at four lanes would be a beat in every cycle. Ciphertext is expected only for kinds 1, 2
+and 3.
 
 4. Metadata port
 ================
@@ -383,7 +384,7 @@ own domain, on the second rising edge of that clock after the reset input rises.
 must run during either reset. Every valid and ready of a port drops in the cycle its domain's
 reset arrives and stays low while the logic behind the port is in reset, so no port accepts a
 transfer then. `ahb_hreadyout` is the exception. It stays high with OKAY during the fabric
-reset, as AHB-Lite requires, and a transfer presented then has no effect.
+reset, as AHB-Lite requires, and a transfer presented then has no effect (section 8.3).
 
 8.2 Core reset alone
 --------------------
@@ -422,8 +423,14 @@ tree, the counters and all traffic on `clk` are unaffected. The request level of
 drops, and the held address and data are kept, so an access already handed to the core either
 completes there once with its own address and data or is never seen. After the reset, the
 fabric side starts a new access only when it has seen the core's acknowledge low, because its
-acknowledge synchronizer resets to busy. The first transfer to a core register after the
-release waits about two `hclk` cycles for that, then completes normally.
+acknowledge synchronizer resets to busy.
+
+The fabric reset ends when its synchronizer releases, at the second rising `hclk` edge after
+`hresetn` rises. An AHB transfer whose address phase is sampled at that edge or at the one
+before it meets the fabric logic still in reset. It has no effect and completes at once with
+OKAY and read data 0. A transfer sampled at the third edge or later is served normally. A
+transfer to a core register then waits about two `hclk` cycles for the acknowledge to be seen
+idle before it proceeds.
 
 8.4 Minimum lengths
 -------------------
@@ -458,10 +465,10 @@ Their release is synchronized inside the block, so it need not meet any timing t
 `test_mode` is synchronized to `clk`. While it is high, the key, the valid state of the walk
 slots and of the sequencer, the sequencer's victim, the return station, the lane accumulators
 and held pads, and the held AHB write data are cleared, and `STATUS` shows the key as not
-loaded. The 512-bit block buffers keep their data, which is counter and MAC data that DRAM
-holds in the clear, and which cannot be used once its valid state is cleared. The request queue is held empty as in a core reset, so
-requests in flight are dropped without a response and no request is accepted. `scan_en` has no
-effect until the clear has been applied for two cycles, which is at the latest five `clk` cycles
-after `test_mode` rises. The scan interlock is cleared only by the core reset, so returning to
-functional operation needs a core reset, a key write and an initialization. In `func` mode
-`scan_out` carries no meaning.
+loaded. The 512-bit block buffers keep their data, which is counter and MAC data that DRAM holds
+in the clear, and which cannot be used once its valid state is cleared. The request queue is
+held empty as in a core reset, so requests in flight are dropped without a response and no
+request is accepted. `scan_en` has no effect until the clear has been applied for two cycles,
+which is at the latest five `clk` cycles after `test_mode` rises. The scan interlock is cleared
+only by the core reset, so returning to functional operation needs a core reset, a key write and
+an initialization. In `func` mode `scan_out` carries no meaning.

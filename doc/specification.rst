@@ -141,10 +141,10 @@ The estimate is 27,300 cells plus 8,800 for each lane, which gives 44,900 cells 
 is then set once to the value whose synthesized count comes nearest 50,000 cells. The
 throughput target follows the value chosen. No unit is shrunk or padded to move the count.
 
-The first synthesis, counted hierarchically after area mapping and before buffering, gave
-about 171,000 cells at four lanes, 161,700 at three and 152,300 at two, about three times the
-estimate. The value nearest 50,000 is two, so `HASH_LANES` is 2 and the throughput target is
-one line every four cycles.
+The first synthesis gave about 170,000 cells at four lanes and 142,000 at two, with about
+25,000 and 23,000 flops, so the block is about three times the estimate at every lane setting.
+The value nearest 50,000 is two, so `HASH_LANES` is 2 and the throughput target is one line
+every four cycles. The counts at each setting stand in the run records.
 
 The top module is `skikda_mee`. The crossbar instantiates the four banks and the root store,
 so the macros sit at `u_xbar/u_bank0` to `u_xbar/u_bank3` and `u_xbar/u_root`. SRAMs, clock
@@ -584,12 +584,13 @@ The macro rows set a lower bound. Each pair is 87.25 um wide (section 9.2), and 
 with two gaps of 4.32 um need a core 270.4 um wide. With the die at 1.5 to 1, that core holds
 47,970 um2, which is reached at 52% with about 9,100 um2 of standard cells and taps.
 
-The first synthesis at two lanes gives about 21,000 um2 of standard cells, more than twice the
-four-lane estimate. The outline that the flow builds from it in the same way is a die of about
-337.8 x 225.2 um with a core of 329.1 x 216.5 um. Its band is 122.9 um tall, its north gaps
-33.7 um and its south gap 154.6 um. The budgets below are given for the first, smaller outline,
-which is the tighter case for the corridors and the pins. The outline is fixed at RTL freeze
-from the synthesized area with taps, which replaces both figures in the same formula.
+The first synthesis at two lanes gives about 18,900 um2 of standard cells, nearly twice the
+four-lane estimate. With about 200 um2 of taps, the outline that the flow builds from it in the
+same way is a die of about 328.9 x 219.2 um with a core of 320.2 x 210.6 um. Its band is 117.0
+um tall, its north gaps 29.2 um and its south gap 145.7 um. The budgets below are given for the
+first, smaller outline, which is the tighter case for the corridors and the pins. The outline is
+fixed at RTL freeze from the synthesized area with taps, which replaces both figures in the same
+formula.
 
 9.2 Arrangement
 ---------------
