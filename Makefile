@@ -1,0 +1,111 @@
+# ----------------------------------------------------------------------------
+# Makefile    Skikda-MEE build, views, sign-off and checks
+# ----------------------------------------------------------------------------
+
+DESIGN      := skikda_mee
+BUILD       ?= build
+HASH_LANES  ?= 2
+FLOW_HOME   ?= /opt/orfs/flow
+LIB_DIR     ?= build/lib
+export BUILD HASH_LANES FLOW_HOME LIB_DIR
+
+YOSYS       ?= yosys
+OPENROAD    ?= openroad -no_init -exit
+SIGNOFF     ?= signoff
+CONFIG      := signoff/$(DESIGN).toml
+
+RTL         := $(sort $(wildcard rtl/*.v))
+SDC         := sdc/$(DESIGN)_func.sdc sdc/$(DESIGN)_shift.sdc
+KIT_LIBS    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+.PHONY: all synth floorplan place cts route final views signoff model bench ci clean libs check-placed
+.DELETE_ON_ERROR:
+
+all: final
+
+# ---------------------------------------------------------------- content stamps
+# A stage reruns only when the bytes of its inputs change, whatever their
+# dates. Each stamp is rewritten only when its hashes differ.
+synth_inputs     := $(RTL) flow/setup.tcl flow/synth.tcl
+floorplan_inputs := $(BUILD)/synth/$(DESIGN).v flow/setup.tcl flow/scan.tcl flow/floorplan.tcl flow/pdn.tcl $(SDC)
+place_inputs     := $(BUILD)/floorplan/$(DESIGN).odb flow/setup.tcl flow/scan.tcl flow/place.tcl $(SDC)
+cts_inputs       := $(BUILD)/place/$(DESIGN).odb flow/setup.tcl flow/cts.tcl $(SDC)
+route_inputs     := $(BUILD)/cts/$(DESIGN).odb flow/setup.tcl flow/route.tcl $(SDC)
+final_inputs     := $(BUILD)/route/$(DESIGN).odb flow/setup.tcl flow/finish.tcl $(SDC)
+
+$(BUILD)/%/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ echo "HASH_LANES $(HASH_LANES)"; sha256sum $($*_inputs); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/$(DESIGN).v
+$(BUILD)/place/inputs.sha256:     $(BUILD)/floorplan/$(DESIGN).odb
+$(BUILD)/cts/inputs.sha256:       $(BUILD)/place/$(DESIGN).odb
+$(BUILD)/route/inputs.sha256:     $(BUILD)/cts/$(DESIGN).odb
+$(BUILD)/final/inputs.sha256:     $(BUILD)/route/$(DESIGN).odb
+
+FORCE:
+
+# ---------------------------------------------------------------- kit libraries
+# The kit ships most Liberty files compressed, and the mappers read plain text.
+libs: $(LIB_DIR)/.unpacked
+
+$(LIB_DIR)/.unpacked:
+	@mkdir -p $(LIB_DIR)
+	@for file in $(KIT_LIBS)/asap7sc7p5t_*_[LS]*VT_[SFT][SFT]_nldm_*.lib*; do \
+	    case $$file in \
+	        *.gz) gunzip -c $$file > $(LIB_DIR)/$$(basename $$file .gz) ;; \
+	        *)    cp $$file $(LIB_DIR)/ ;; \
+	    esac; \
+	done
+	@touch $@
+
+# ---------------------------------------------------------------- stages
+synth:     $(BUILD)/synth/$(DESIGN).v
+floorplan: $(BUILD)/floorplan/$(DESIGN).odb
+place:     $(BUILD)/place/$(DESIGN).odb
+cts:       $(BUILD)/cts/$(DESIGN).odb
+route:     $(BUILD)/route/$(DESIGN).odb
+final:     $(BUILD)/final/$(DESIGN).odb
+
+$(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha256 | libs
+	$(YOSYS) -q -l $(BUILD)/synth/synth.log -c flow/synth.tcl
+
+$(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha256
+	$(OPENROAD) -log $(BUILD)/floorplan/floorplan.log flow/floorplan.tcl
+
+$(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha256
+	$(OPENROAD) -log $(BUILD)/place/place.log flow/place.tcl
+
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha256
+	$(OPENROAD) -log $(BUILD)/cts/cts.log flow/cts.tcl
+
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
+	$(OPENROAD) -log $(BUILD)/route/route.log flow/route.tcl
+
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha256
+	$(OPENROAD) -log $(BUILD)/final/final.log flow/finish.tcl
+
+# ---------------------------------------------------------------- checks
+check-placed: $(BUILD)/place/$(DESIGN).odb
+	$(OPENROAD) -log $(BUILD)/place/check_placed.log scripts/check_placed.tcl
+
+# ---------------------------------------------------------------- views and sign-off
+views: final
+	$(OPENROAD) -log $(BUILD)/final/views.log flow/views.tcl
+
+signoff: views
+	$(SIGNOFF) run $(CONFIG)
+
+model:
+	$(MAKE) -C model
+
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+
+ci: bench place check-placed
+	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/place/$(DESIGN).odb
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts \
+	    $(BUILD)/route $(BUILD)/final $(BUILD)/signoff

@@ -1,0 +1,137 @@
+# ----------------------------------------------------------------------------
+# setup.tcl    platform paths and flow settings by stage
+# ----------------------------------------------------------------------------
+
+proc env_or {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# Design and build
+set design_name   skikda_mee
+set build_dir     [env_or BUILD build]
+set hash_lanes    [env_or HASH_LANES 2]
+set thread_count  [env_or THREADS 8]
+
+# Platform
+set flow_home     [env_or FLOW_HOME /opt/orfs/flow]
+set platform_dir  $flow_home/platforms/asap7
+set kit_lib_dir   $platform_dir/lib/NLDM
+set lib_dir       [env_or LIB_DIR build/lib]
+
+# Threshold flavours, primary first
+set vt_tags       {L SL}
+set vt_names      {LVT SLVT}
+
+proc kit_libs {corner {flavours {}}} {
+    global vt_names lib_dir
+    if {$flavours eq ""} {
+        set flavours $vt_names
+    }
+    set files {}
+    foreach vt $flavours {
+        foreach family {AO INVBUF OA SIMPLE SEQ} {
+            set match [glob -nocomplain -directory $lib_dir \
+                asap7sc7p5t_${family}_${vt}_${corner}_nldm_*.lib]
+            if {[llength $match] != 1} {
+                error "missing Liberty for $family $vt $corner in $lib_dir"
+            }
+            lappend files [lindex $match 0]
+        }
+    }
+    return $files
+}
+
+# Macros
+set macro_masters {fakeram7_64x256 fakeram_32x46}
+set macro_libs    {}
+set macro_lefs    {}
+foreach master $macro_masters {
+    lappend macro_libs $kit_lib_dir/$master.lib
+    lappend macro_lefs $platform_dir/lef/$master.lef
+}
+
+# Physical views
+set tech_lef      $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs     {}
+foreach tag $vt_tags {
+    lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+set site_name     asap7sc7p5t
+set row_height    0.270
+set site_width    0.054
+
+# Kit cells
+set tie_high      {TIEHIx1_ASAP7_75t_L H}
+set tie_low       {TIELOx1_ASAP7_75t_L L}
+set buffer_cell   {BUFx2_ASAP7_75t_L A Y}
+set tap_cell      TAPCELL_ASAP7_75t_L
+set lockup_cell   DLLx1_ASAP7_75t_L
+set clock_gate    ICGx1_ASAP7_75t_L
+
+# Cells kept out of mapping and repair.
+# DFFHQx4 is the only flop with a Q output and it has no scan twin.
+set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# ---------------------------------------------------------------- synthesis
+set synth_period_ps   909
+set synth_flavours    [env_or SYNTH_VT {LVT SLVT}]
+set clock_gate_min    8
+set synth_driver      BUFx2_ASAP7_75t_L
+set synth_load_ff     3.898
+set abc_script        $flow_home/scripts/abc_speed.script
+set adder_map         $flow_home/platforms/common/lcu_kogge_stone.v
+
+# ---------------------------------------------------------------- floorplan
+set aspect_ratio      1.5
+set start_utilization [env_or START_UTILIZATION 0.52]
+set core_margin       4.32
+set tap_distance      25
+set macro_halo        2.16
+set channel_width     19.44
+set group_gap         4.32
+
+# ---------------------------------------------------------------- power grid
+set supply_net        VDD
+set ground_net        VSS
+
+# ---------------------------------------------------------------- placement
+set place_density     0.62
+set pad_left          1
+set pad_right         1
+
+# ---------------------------------------------------------------- routing
+set min_signal_layer  M2
+set max_signal_layer  M7
+set min_clock_layer   M4
+set reserved_layer    M7
+set reserved_every    3
+
+# Modes
+set sdc_func          sdc/skikda_mee_func.sdc
+set sdc_shift         sdc/skikda_mee_shift.sdc
+
+# ---------------------------------------------------------------- OpenROAD
+proc read_views {corner} {
+    global tech_lef cell_lefs macro_lefs macro_libs
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    foreach lib [concat [kit_libs $corner] $macro_libs] {
+        read_liberty $lib
+    }
+}
+
+proc set_layer_parasitics {} {
+    global platform_dir
+    source $platform_dir/setRC.tcl
+}
+
+proc stage_dir {stage} {
+    global build_dir
+    file mkdir $build_dir/$stage
+    return $build_dir/$stage
+}

@@ -1,0 +1,111 @@
+# ----------------------------------------------------------------------------
+# synth.tcl    yosys synthesis at the slow corner
+# ----------------------------------------------------------------------------
+
+source flow/setup.tcl
+yosys -import
+
+set out_dir   [env_or SYNTH_DIR $build_dir/synth]
+set rtl_files [env_or RTL_FILES [lsort [glob rtl/*.v]]]
+file mkdir $out_dir
+
+set slow_libs [kit_libs SS $synth_flavours]
+set seq_libs  [lsearch -all -inline $slow_libs *_SEQ_*]
+
+set lib_args {}
+foreach lib [concat $slow_libs $macro_libs] {
+    lappend lib_args -liberty $lib
+}
+set dont_use_args {}
+foreach pattern $dont_use {
+    lappend dont_use_args -dont_use $pattern
+}
+
+# Sources
+foreach lib [concat $slow_libs $macro_libs] {
+    read_liberty -lib -ignore_miss_dir -setattr blackbox $lib
+}
+
+# The clock gate wrapper names the RVT cell. Only the LVT and SLVT views
+# are mapped, so the RVT view only declares it, and it becomes the LVT twin.
+read_liberty -lib -ignore_miss_dir -setattr blackbox $kit_lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+
+foreach file $rtl_files {
+    read_verilog -defer $file
+}
+chparam -set HASH_LANES $hash_lanes $design_name
+hierarchy -check -top $design_name
+chtype -map ICGx1_ASAP7_75t_R $clock_gate
+
+# Generic synthesis
+synth -top $design_name -flatten -noabc -extra-map $adder_map
+opt -purge
+
+# Register names
+splitnets
+yosys rename -wire -suffix _reg t:*DFF*
+
+# Clock gates for shared enables. The test enable is tied low here and
+# joined to the internal scan enable when the scan flops go in.
+clockgate -pos $clock_gate ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min
+
+# Flip-flops
+dfflibmap {*}[concat {*}[lmap lib $seq_libs {list -liberty $lib}]] {*}$dont_use_args
+opt
+setundef -zero
+
+# Logic at the core clock
+set constraint_file $out_dir/abc.constr
+set handle [open $constraint_file w]
+puts $handle "set_driving_cell $synth_driver"
+puts $handle "set_load $synth_load_ff"
+close $handle
+abc -script $abc_script {*}$lib_args {*}$dont_use_args \
+    -constr $constraint_file -D $synth_period_ps
+
+# Netlist clean-up
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+insbuf -buf {*}$buffer_cell
+
+# Reports and netlist
+tee -o $out_dir/check.rpt check
+tee -o $out_dir/stat.rpt stat {*}$lib_args
+check -assert -mapped
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/$design_name.v
+
+# Cell counts by kind and threshold flavour
+set counts [dict create total 0 buffers 0 ties 0 macros 0 flops 0 gates 0 slvt 0]
+set handle [open $out_dir/stat.rpt]
+foreach line [split [read $handle] \n] {
+    if {![regexp {^\s+(\d+)\s+\S+\s+(\S+)$} $line -> count cell]} {
+        continue
+    }
+    if {![string match *_ASAP7_75t_* $cell] && ![string match fakeram* $cell]} {
+        continue
+    }
+    dict incr counts total $count
+    switch -glob $cell {
+        fakeram*  {dict incr counts macros $count}
+        BUF*      {dict incr counts buffers $count}
+        TIE*      {dict incr counts ties $count}
+        DFF*      {dict incr counts flops $count}
+        ICG*      {dict incr counts gates $count}
+    }
+    if {[string match *_ASAP7_75t_SL $cell]} {
+        dict incr counts slvt $count
+    }
+}
+close $handle
+set standard [expr {[dict get $counts total] - [dict get $counts macros]}]
+set handle [open $out_dir/cells.rpt w]
+puts $handle [format "hash lanes       %8d" $hash_lanes]
+puts $handle [format "cells            %8d" $standard]
+puts $handle [format "logic cells      %8d" [expr {$standard - [dict get $counts buffers] - [dict get $counts ties]}]]
+puts $handle [format "buffers          %8d" [dict get $counts buffers]]
+puts $handle [format "flops            %8d" [dict get $counts flops]]
+puts $handle [format "clock gates      %8d" [dict get $counts gates]]
+puts $handle [format "macros           %8d" [dict get $counts macros]]
+puts $handle [format "SLVT share       %8.1f %%" [expr {100.0 * [dict get $counts slvt] / $standard}]]
+close $handle

@@ -1,0 +1,7 @@
+run,commit_or_note,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+synth-l4-ungated,RTL before first commit (earlier snapshot); 4 lanes; LVT; enables as multiplexers,synth,,,,,,41660
+synth-l4-gated,RTL before first commit (earlier snapshot); 4 lanes; LVT; clock gates for shared enables,synth,,,,,,39856
+synth-l4-lvt,RTL before first commit; 4 lanes; LVT; clock gates,synth,,,,,,37941
+synth-l4,RTL before first commit; 4 lanes; LVT and SLVT; clock gates,synth,,,,,,37769
+synth-l3,RTL before first commit; 3 lanes; LVT and SLVT; clock gates,synth,,,,,,36001
+synth-l2,RTL before first commit; 2 lanes; LVT and SLVT; clock gates,synth,,,,,,34319
