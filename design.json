@@ -73,7 +73,8 @@
       "+test=evictions +verilator+seed+3",
       "+test=tamper",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=csr"
+      "+test=csr",
+      "+test=sweeps"
     ]
   },
   "spec": "doc/specification.rst",

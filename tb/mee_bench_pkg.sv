@@ -182,21 +182,25 @@ package mee_bench_pkg;
         int                errors;
         int                checks;
         int                mac_writes;
+        int                metadata_writes;
 
         pad_expect_t       pad_expect     [logic [39:0]][$];
         logic [447:0]      reencrypt_from [logic [23:0]];
         int                reencrypt_seen [logic [23:0]];
         int                reencrypt_due  [logic [23:0]];
         int                block_writes   [logic [39:0]];
+        counter_t          block_pads     [logic [39:0]][$];
+        bit                mac_seen       [logic [39:0]][logic [63:0]];
 
         function new(input mee_ref model, input mee_data_store data_store, input mee_metadata_store metadata_store);
-            reference  = model;
-            data       = data_store;
-            metadata   = metadata_store;
-            cycle      = 0;
-            errors     = 0;
-            checks     = 0;
-            mac_writes = 0;
+            reference       = model;
+            data            = data_store;
+            metadata        = metadata_store;
+            cycle           = 0;
+            errors          = 0;
+            checks          = 0;
+            mac_writes      = 0;
+            metadata_writes = 0;
         endfunction
 
         // ---------------------------------------------------------------- reporting
@@ -275,6 +279,8 @@ package mee_bench_pkg;
             reference.core_reset();
             pad_expect.delete();
             reencrypt_from.delete();
+            block_pads.delete();
+            mac_seen.delete();
         endfunction
 
         function int missing_pads();
@@ -309,6 +315,7 @@ package mee_bench_pkg;
             if (kind == KIND_BLOCK) begin
                 if (block_level(reference.md_base, address, block) < 0)
                     fail("pad request", $sformatf("block pad for %h, which is no counter block", address));
+                block_pads[address].push_back(counter);
                 return;
             end
 
@@ -362,12 +369,27 @@ package mee_bench_pkg;
             logic [7:0]  lanes;
             logic [39:0] line_address;
             logic [63:0] value;
+            logic [63:0] hash;
+            bit          sealed;
+            metadata_writes++;
             level = block_level(reference.md_base, address, block);
             if (level >= 0) begin
                 if (strobe != '1)
                     fail("metadata write", $sformatf("counter block %h written with strobes %h", address, strobe));
                 if (line[511:504] != 8'h0)
                     fail("metadata write", $sformatf("counter block %h with bits 511:504 set", address));
+
+                // the MAC must seal the counters under a parent counter sent for this block
+                hash   = line_hash(reference.hash_key, block_pack(line[447:0], '0));
+                sealed = 0;
+                if (block_pads.exists(address))
+                    foreach (block_pads[address][position])
+                        if (line[503:448] == (hash[55:0] ^ pad_of(data.cipher_key, address,
+                                                                  block_pads[address][position])))
+                            sealed = 1;
+                if (!sealed)
+                    fail("counter block write", $sformatf("%h holds a MAC that no block pad requested for it explains",
+                                                          address));
                 reference.note_written(level, block);
                 if (block_writes.exists(address))
                     block_writes[address]++;
@@ -393,6 +415,11 @@ package mee_bench_pkg;
                 if (value != 64'h0 && !data.known_mac(reference.hash_key, line_address, value))
                     fail("MAC write", $sformatf("MAC %h for line %h matches no ciphertext issued for it", value,
                                                 line_address));
+
+                // every ciphertext gets its MAC written once
+                if (mac_seen.exists(line_address) && mac_seen[line_address].exists(value))
+                    fail("MAC write", $sformatf("MAC %h for line %h written twice", value, line_address));
+                mac_seen[line_address][value] = 1;
                 mac_writes++;
             end
         endfunction

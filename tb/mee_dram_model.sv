@@ -53,6 +53,7 @@ module mee_dram_model (
     int                latency_max   = 20;
     bit                reorder       = 0;
     int                stall_percent = 0;
+    int                beat_stall    = 0;
     int                flush_delay   = 1;
     mee_metadata_store store;
 
@@ -288,7 +289,8 @@ module mee_dram_model (
 
             cmd_ready <= held_reads.size() + timed_reads.size() + open_writes.size() < DEPTH - 2 &&
                          $urandom_range(99) >= stall_percent;
-            wd_ready  <= beats.size() < 8 && $urandom_range(99) >= stall_percent;
+            wd_ready  <= beats.size() < 8 && $urandom_range(99) >= stall_percent &&
+                         (beat_stall == 0 || $urandom_range(99) >= beat_stall);
         end
     end
 

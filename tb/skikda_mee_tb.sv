@@ -382,6 +382,20 @@ module skikda_mee_tb;
     always @(posedge clk)
         drain_write_log();
 
+    // first cycle of each metadata read command
+    longint read_sent [logic [39:0]];
+
+    always @(posedge clk) begin
+        if (rst_n && md_cmd_valid && md_cmd_ready && !md_cmd_write && !read_sent.exists(md_cmd_addr))
+            read_sent[md_cmd_addr] = cycle;
+    end
+
+    // With test_mode low, scan_en must change nothing, so some runs toggle it in traffic.
+    bit scan_toggle = 0;
+
+    always @(posedge clk)
+        scan_en <= scan_toggle && ($urandom_range(99) < 30);
+
     // ------------------------------------------------------------------------
     // Register access
     // ------------------------------------------------------------------------
@@ -1294,6 +1308,299 @@ module skikda_mee_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // test=sweeps
+    // ------------------------------------------------------------------------
+
+    // leaf of a given bank, set and tag
+    function automatic logic [23:0] leaf_at(input logic [23:0] base, input int bank, input int set_index,
+                                            input int tag);
+        return base + 24'(bank) + 24'(set_index << 2) + 24'(tag << 7);
+    endfunction
+
+    task automatic minor_patterns(input logic [23:0] leaf, input int pattern);
+        /*verilator unroll_disable*/
+        for (int slot = 0; slot < 64; slot++)
+            board.preload_line(line_of(leaf, 6'(slot)), pattern == 0 ? 6'd61 : 6'(slot % 62));
+        board.preload_path(leaf);
+        start_group();
+        /*verilator unroll_disable*/
+        for (int round = 0; round < 2; round++)
+            for (int slot = 0; slot < 64; slot++)
+                issue_write(line_address(line_of(leaf, 6'(pattern == 0 ? slot : 63 - slot))));
+        /*verilator unroll_disable*/
+        for (int slot = 0; slot < 64; slot++)
+            issue_read(line_address(line_of(leaf, 6'(slot))));
+        finish_group($sformatf("minor patterns %0d at bank %0d", pattern, leaf[1:0]));
+    endtask
+
+    task automatic run_sweeps();
+        logic [23:0] leaf;
+        logic [23:0] other;
+        logic [29:0] index;
+        logic [39:0] address;
+        longint      accepted;
+        longint      presented;
+        int          writes_before;
+        int          reads_before;
+        int          worst;
+
+        bring_up();
+        setup_engine(24'h0, 25'd1);
+        use_default_tree();
+        scan_toggle = 1;
+
+        // reads alone over every set of every bank, four tags a set
+        set_dram(20, 40, 1, 0);
+        /*verilator unroll_disable*/
+        for (int tag = 0; tag < 4; tag++)
+            for (int set_index = 0; set_index < 32; set_index++)
+                for (int bank = 0; bank < 4; bank++)
+                    board.preload_line(line_of(leaf_at(24'h20_0000, bank, set_index, tag), 6'(set_index + tag)), 6'd0);
+        writes_before = board.metadata_writes;
+        start_group();
+        /*verilator unroll_disable*/
+        for (int tag = 0; tag < 4; tag++)
+            for (int set_index = 0; set_index < 32; set_index++)
+                for (int bank = 0; bank < 4; bank++)
+                    issue_read(line_address(line_of(leaf_at(24'h20_0000, bank, set_index, tag), 6'(set_index + tag))));
+        finish_group("reads over every set");
+        board.expect_true(board.metadata_writes == writes_before, "clean evictions",
+                          $sformatf("%0d metadata writes from reads alone", board.metadata_writes - writes_before));
+
+        // every minor value and bit at every slot of a leaf in each bank
+        set_dram(20, 20, 0, 0);
+        /*verilator unroll_disable*/
+        for (int bank = 0; bank < 4; bank++) begin
+            minor_patterns(leaf_at(24'h21_0000, bank, 5 + bank, 0), 0);
+            minor_patterns(leaf_at(24'h21_0000, bank, 9 + bank, 1), 1);
+        end
+
+        // two walks on unrelated leaves run at once
+        set_dram(150, 150, 0, 0);
+        worst = 0;
+        /*verilator unroll_disable*/
+        for (int round = 0; round < 4; round++) begin
+            logic [39:0] first_leaf;
+            logic [39:0] second_leaf;
+            leaf  = 24'h40_0000 + 24'(round << 13);
+            other = 24'h58_0000 + 24'(round << 13) + 24'd1;
+            board.preload_line(line_of(leaf, 6'd3), 6'd0);
+            board.preload_line(line_of(other, 6'd4), 6'd0);
+            start_group();
+            issue_read(line_address(line_of(leaf, 6'd3)));
+            issue_read(line_address(line_of(other, 6'd4)));
+            finish_group($sformatf("two walks %0d", round));
+            first_leaf  = block_address(METADATA, 0, leaf);
+            second_leaf = block_address(METADATA, 0, other);
+            if (!read_sent.exists(first_leaf) || !read_sent.exists(second_leaf))
+                worst = 100000;
+            else if (read_sent[second_leaf] - read_sent[first_leaf] > worst)
+                worst = int'(read_sent[second_leaf] - read_sent[first_leaf]);
+        end
+        board.expect_true(worst < 40, "two walks at once", $sformatf("second leaf read at most %0d cycles after the first",
+                          worst));
+
+        // a walk below every slot of a root block
+        set_dram(20, 20, 0, 0);
+        start_group();
+        /*verilator unroll_disable*/
+        for (int slot = 0; slot < 64; slot++) begin
+            index = line_of(24'h80_0000 + 24'(slot << 12) + 24'(slot), 6'(slot));
+            board.preload_line(index, 6'd0);
+            issue_read(line_address(index));
+        end
+        finish_group("walks below every root slot");
+
+        // A dirty leaf whose L1 and L2 have left the cache, written back through a chain that
+        // reaches the root store, once below every slot of a root block.
+        start_group();
+        /*verilator unroll_disable*/
+        for (int slot = 0; slot < 64; slot++) begin
+            logic [23:0] dirty;
+            logic [23:0] parent;
+            logic [23:0] upper;
+            dirty  = 24'hC0_0105 + 24'(slot << 12);
+            parent = dirty >> 6;
+            upper  = dirty >> 12;
+            board.preload_line(line_of(dirty, 6'd3), 6'(slot % 60));
+            board.preload_path(dirty);
+            issue_write(line_address(line_of(dirty, 6'd3)));
+            wait_quiet(8, 20000);
+            /*verilator unroll_disable*/
+            for (int number = 1; number <= 3; number++) begin
+                other = ((parent + 24'(128 * number)) << 6) | 24'h11;
+                board.preload_line(line_of(other, 6'd1), 6'd0);
+                issue_read(line_address(line_of(other, 6'd1)));
+                other = ((((upper + 24'(128 * number)) << 6) | 24'h9) << 6) | 24'h21;
+                board.preload_line(line_of(other, 6'd2), 6'd0);
+                issue_read(line_address(line_of(other, 6'd2)));
+            end
+            wait_quiet(8, 20000);
+            /*verilator unroll_disable*/
+            for (int number = 1; number <= 3; number++) begin
+                other = dirty + 24'(number << 18);
+                board.preload_line(line_of(other, 6'd4), 6'd0);
+                issue_read(line_address(line_of(other, 6'd4)));
+            end
+            wait_quiet(8, 20000);
+            issue_read(line_address(line_of(dirty, 6'd3)));
+        end
+        finish_group("write-back chains to the root store");
+
+        // A hit behind misses on lines that differ from it in one address bit, with the misses
+        // rotated over the queue entries and each bit taken both ways.
+        set_dram(60, 60, 0, 0);
+        worst = 0;
+        start_group();
+        /*verilator unroll_disable*/
+        for (int round = 0; round < 64; round++) begin
+            index = line_of(24'h0B_1234, 6'd21);
+            if (round % 2 == 1)
+                index = index ^ 30'h3FFF_FFC0;
+            if (round < 2) begin
+                board.preload_line(index, 6'd7);
+                board.preload_path(index[29:6]);
+            end
+            address = line_address(index);
+            issue_read(address);
+            if (round % 4 == 3)
+                issue_read(address);
+            wait_quiet(8, 20000);
+            /*verilator unroll_disable*/
+            for (int position = 0; position < 12; position++)
+                issue_read(line_address(index ^ (30'd1 << (6 + position + 12 * ((round / 2) % 2)))));
+            timed_request(address, 0, KIND_READ, address, accepted, presented);
+            if (presented - accepted > worst)
+                worst = int'(presented - accepted);
+            if (presented < 0 || presented - accepted >= 40)
+                board.fail("hit behind misses", $sformatf("round %0d: held %0d cycles behind misses on other lines",
+                           round, presented - accepted));
+            wait_quiet(8, 20000);
+        end
+        finish_group("hits behind misses");
+        board.pass("hit behind misses", $sformatf("pad request at most %0d cycles after acceptance", worst));
+
+        // reads of one buffered MAC line leave DRAM alone
+        set_dram(20, 20, 0, 0);
+        leaf = 24'h24_0000;
+        /*verilator unroll_disable*/
+        for (int slot = 8; slot < 16; slot++)
+            board.preload_line(line_of(leaf, 6'(slot)), 6'(slot));
+        board.preload_path(leaf);
+        index = line_of(leaf, 6'd8);
+        start_group();
+        issue_read(line_address(index));
+        wait_quiet(8, 20000);
+        reads_before = metadata_store.reads_of(mac_line_address(METADATA, index));
+        /*verilator unroll_disable*/
+        for (int round = 0; round < 4; round++)
+            for (int slot = 8; slot < 16; slot++)
+                issue_read(line_address(line_of(leaf, 6'(slot))));
+        finish_group("reads of a buffered MAC line");
+        board.expect_true(metadata_store.reads_of(mac_line_address(METADATA, index)) == reads_before,
+                          "buffered MAC line", $sformatf("read %0d times more",
+                          metadata_store.reads_of(mac_line_address(METADATA, index)) - reads_before));
+
+        // An L1 overflow marks its cached children dirty. Its absent children share sets with clean
+        // leaves of other parents, which must leave the cache without a write.
+        begin
+            logic [23:0] parent;
+            logic [23:0] page;
+            int          filler_writes;
+            parent = 24'h00_9A13;
+            page   = (parent << 6) + 24'd1;
+            board.set_minor(1, parent, 6'd1, 6'd63);
+            /*verilator unroll_disable*/
+            for (int slot = 0; slot < 4; slot++)
+                board.preload_line(line_of(page, 6'(slot)), 6'(slot));
+            board.preload_path(page);
+            start_group();
+            /*verilator unroll_disable*/
+            for (int child = 2; child < 64; child += 4)
+                for (int number = 1; number <= 5; number++)
+                    board.preload_line(line_of((parent << 6) + 24'(child + 128 * number), 6'd0), 6'd0);
+            /*verilator unroll_disable*/
+            for (int child = 2; child < 64; child += 4)
+                for (int number = 1; number <= 2; number++)
+                    issue_read(line_address(line_of((parent << 6) + 24'(child + 128 * number), 6'd0)));
+            wait_quiet(8, 20000);
+            issue_write(line_address(line_of(page, 6'd1)));
+            wait_quiet(8, 20000);
+            /*verilator unroll_disable*/
+            for (int number = 1; number <= 3; number++) begin
+                board.preload_line(line_of(page + 24'(128 * number), 6'd63), 6'd0);
+                issue_read(line_address(line_of(page + 24'(128 * number), 6'd63)));
+            end
+            wait_quiet(QUIET_CYCLES, 40000);
+            /*verilator unroll_disable*/
+            for (int child = 2; child < 64; child += 4)
+                for (int number = 3; number <= 5; number++)
+                    issue_read(line_address(line_of((parent << 6) + 24'(child + 128 * number), 6'd0)));
+            wait_quiet(QUIET_CYCLES, 40000);
+            /*verilator unroll_disable*/
+            for (int slot = 0; slot < 4; slot++)
+                issue_read(line_address(line_of(page, 6'(slot))));
+            finish_group("L1 overflow beside clean leaves");
+            filler_writes = 0;
+            /*verilator unroll_disable*/
+            for (int child = 2; child < 64; child += 4)
+                for (int number = 1; number <= 2; number++)
+                    filler_writes += board.writes_of(block_address(METADATA, 0, (parent << 6) + 24'(child + 128 * number)));
+            board.expect_true(filler_writes == 0, "clean leaves beside an overflow",
+                              $sformatf("%0d write-backs of leaves that were never written", filler_writes));
+            check_counter(CSR_OVERFLOWS, 32'd1, "sweeps OVERFLOW_COUNT");
+        end
+
+        // pads answered long after their ciphertext
+        set_dram(20, 40, 1, 0);
+        set_aes(45, 4, 0, 0);
+        /*verilator unroll_disable*/
+        for (int page = 0; page < 4; page++) begin
+            /*verilator unroll_disable*/
+            for (int slot = 0; slot < 16; slot++)
+                board.preload_line(line_of(24'h22_0000 + 24'(page * 5), 6'(slot)), 6'(slot));
+            board.preload_path(24'h22_0000 + 24'(page * 5));
+        end
+        start_group();
+        /*verilator unroll_disable*/
+        for (int request = 0; request < 240; request++) begin
+            index = line_of(24'h22_0000 + 24'($urandom_range(3) * 5), 6'($urandom_range(15)));
+            if ($urandom_range(99) < 40)
+                issue_write(line_address(index));
+            else
+                issue_read(line_address(index));
+        end
+        finish_group("late pads");
+
+        // write traffic with the write-data channel stalled most of the time
+        set_aes(6, 7, 0, 0);
+        set_dram(20, 60, 1, 0);
+        u_dram.beat_stall = 75;
+        start_group();
+        /*verilator unroll_disable*/
+        for (int request = 0; request < 320; request++) begin
+            leaf  = leaf_at(24'h23_0000, request % 4, (request / 4) % 3, (request / 12) % 4);
+            index = line_of(leaf, 6'(request % 64));
+            board.preload_line(index, 6'(request % 50));
+            board.preload_path(leaf);
+        end
+        /*verilator unroll_disable*/
+        for (int request = 0; request < 320; request++) begin
+            leaf = leaf_at(24'h23_0000, request % 4, (request / 4) % 3, (request / 12) % 4);
+            issue_write(line_address(line_of(leaf, 6'(request % 64))));
+        end
+        /*verilator unroll_disable*/
+        for (int request = 0; request < 320; request++) begin
+            leaf = leaf_at(24'h23_0000, request % 4, (request / 4) % 3, (request / 12) % 4);
+            issue_read(line_address(line_of(leaf, 6'(request % 64))));
+        end
+        finish_group("writes with stalled beats");
+        u_dram.beat_stall = 0;
+        scan_toggle = 0;
+        check_counter(CSR_FAIL_COUNT, 32'(u_sched.fail_count), "register FAIL_COUNT");
+    endtask
+
+    // ------------------------------------------------------------------------
     // test=tamper
     // ------------------------------------------------------------------------
 
@@ -1760,6 +2067,7 @@ module skikda_mee_tb;
             "tamper":    run_tamper();
             "resets":    run_resets();
             "csr":       run_csr();
+            "sweeps":    run_sweeps();
             default:     board.fail("run selection", {"no test named ", test_name});
         endcase
         finish_run();
