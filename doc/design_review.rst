@@ -200,7 +200,7 @@ from the second. The findings are given in the following table, with the bench r
      - serious
      - A write's MAC update, in the buffer and to DRAM, waits until every earlier read of the
        line has taken its old MAC.
-     - `test=writes`
+     - `test=writes`, `test=evictions` (second seed)
    * - R27
      - Raising `scan_en` with `test_mode` low, or both in the same cycle, shifts the key out
        before the clear is captured. The lane accumulators also reveal the key.
@@ -208,4 +208,5 @@ from the second. The findings are given in the following table, with the bench r
      - The internal scan enable stays low until the clear has been applied for two cycles,
        through an unscanned interlock that only the core reset clears. The lane accumulators
        and the held AHB write data are cleared too.
-     - scan shift simulation
+     - `test=sweeps` (`scan_en` toggled in traffic with `test_mode` low), scan shift
+       simulation
