@@ -79,40 +79,50 @@ module mee_bank (
             compare_valid <= request_valid;
     end
 
+    // Only this bank's own grant loads its request copy. Synthesis then keeps the copy here,
+    // beside the state flops, instead of merging it with the hub's pipeline record.
     always @(posedge clk) begin
-        compare_op   <= request_op;
-        compare_tag  <= request_tag;
-        compare_set  <= request_set;
-        compare_slot <= request_slot;
+        if (request_valid) begin
+            compare_op   <= request_op;
+            compare_tag  <= request_tag;
+            compare_set  <= request_set;
+            compare_slot <= request_slot;
+        end
     end
 
     // ------------------------------------------------------------------------
     // Cycle 2: tag compare and way choice
     // ------------------------------------------------------------------------
 
-    wire         tag_forward    = tag_pending_valid & (tag_pending_set == compare_set);
-    wire [45:0]  tag_word       = tag_forward ? tag_pending_word : tag_read_data;
-    wire [18:0]  way0_tag       = tag_word[18:0];
-    wire [18:0]  way1_tag       = tag_word[41:23];
-
+    // set state and replacement way, ready before the tag word
+    wire [31:0]  set_select     = 32'b1 << compare_set;
     wire         way0_valid     = valid_way0[compare_set];
     wire         way1_valid     = valid_way1[compare_set];
-    wire         way0_match     = way0_valid & (way0_tag == compare_tag);
-    wire         way1_match     = way1_valid & (way1_tag == compare_tag);
-    wire         compare_hit    = compare_valid & (way0_match | way1_match);
-
-    wire         is_fill        = compare_valid & (compare_op == OP_FILL);
-    wire         install        = is_fill & ~compare_hit;
     wire         install_way    = ~way0_valid ? 1'b0 :
                                   ~way1_valid ? 1'b1 :
                                   replace_way[compare_set];
+    wire         is_fill        = compare_valid & (compare_op == OP_FILL);
+    wire         is_read        = (compare_op == OP_LOOKUP) | (compare_op == OP_INCR);
+
+    // both tag words are compared, and the forward only selects a result
+    wire         tag_forward    = tag_pending_valid & (tag_pending_set == compare_set);
+    wire         way0_read      = tag_read_data[18:0]     == compare_tag;
+    wire         way1_read      = tag_read_data[41:23]    == compare_tag;
+    wire         way0_pending   = tag_pending_word[18:0]  == compare_tag;
+    wire         way1_pending   = tag_pending_word[41:23] == compare_tag;
+
+    wire         way0_match     = way0_valid & (tag_forward ? way0_pending : way0_read);
+    wire         way1_match     = way1_valid & (tag_forward ? way1_pending : way1_read);
+    wire         compare_hit    = compare_valid & (way0_match | way1_match);
+
+    wire         install        = is_fill & ~compare_hit;
     wire         chosen_way     = compare_hit ? way1_match : install_way;
     wire         victim_valid   = install & way0_valid & way1_valid;
-    wire [18:0]  victim_tag     = install_way ? way1_tag : way0_tag;
-
     wire         touch          = (compare_hit & ~is_fill) | install;
-    wire         needs_row      = (compare_hit & ((compare_op == OP_LOOKUP) | (compare_op == OP_INCR)))
-                                | victim_valid;
+    wire         needs_row      = (compare_hit & is_read) | victim_valid;
+
+    wire [45:0]  tag_word       = tag_forward ? tag_pending_word : tag_read_data;
+    wire [18:0]  victim_tag     = install_way ? tag_word[41:23] : tag_word[18:0];
 
     // spare bits of each way are written as zero
     wire [45:0]  installed_word = install_way ? {4'b0, compare_tag, tag_word[22:0]}
@@ -131,6 +141,8 @@ module mee_bank (
     end
 
     // valid and replacement flops
+    integer      set;
+
     always @(posedge clk) begin
         if (!rst_n || inval_all) begin
             valid_way0  <= 32'b0;
@@ -138,12 +150,14 @@ module mee_bank (
             replace_way <= 32'b0;
         end
         else begin
-            if (install && !install_way)
-                valid_way0[compare_set] <= 1'b1;
-            if (install && install_way)
-                valid_way1[compare_set] <= 1'b1;
-            if (touch)
-                replace_way[compare_set] <= ~chosen_way;
+            for (set = 0; set < 32; set = set + 1) begin
+                if (set_select[set] && install && !install_way)
+                    valid_way0[set] <= 1'b1;
+                if (set_select[set] && install && install_way)
+                    valid_way1[set] <= 1'b1;
+                if (set_select[set] && touch)
+                    replace_way[set] <= ~chosen_way;
+            end
         end
     end
 

@@ -468,6 +468,7 @@ module mee_front #(
     always @(posedge clk) begin
         if (!run_n) begin
             preq_valid_q <= 1'b0;
+            preq_kind_q  <= 2'd0;
             skid_valid_q <= 1'b0;
             preq_last    <= 2'd2;
         end else begin
@@ -836,6 +837,7 @@ module mee_front #(
     always @(posedge clk) begin
         if (!run_n) begin
             rsp_out_valid <= 1'b0;
+            rsp_out_pass  <= 1'b0;
             ev_pass       <= 1'b0;
             ev_fail       <= 1'b0;
             ev_range      <= 1'b0;

@@ -137,14 +137,27 @@ module mee_md (
         end
     end
 
+    // write flags and last flags are control outputs, so they are reset
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            cmd_write_q <= {CMD_DEPTH{1'b0}};
+        end else begin
+            for (k = 0; k < CMD_DEPTH; k = k + 1) begin
+                if (accept && (cmd_base == k)) begin
+                    cmd_write_q[k] <= accept_write;
+                end else if (cmd_pop && (k < CMD_DEPTH - 1)) begin
+                    cmd_write_q[k] <= cmd_write_q[k+1];
+                end
+            end
+        end
+    end
+
     always @(posedge clk) begin
         for (k = 0; k < CMD_DEPTH; k = k + 1) begin
             if (accept && (cmd_base == k)) begin
-                cmd_write_q[k] <= accept_write;
                 cmd_addr_q[k]  <= accept_addr;
                 cmd_tag_q[k]   <= accept_write ? 6'd0 : accept_tag;
             end else if (cmd_pop && (k < CMD_DEPTH - 1)) begin
-                cmd_write_q[k] <= cmd_write_q[k+1];
                 cmd_addr_q[k]  <= cmd_addr_q[k+1];
                 cmd_tag_q[k]   <= cmd_tag_q[k+1];
             end
@@ -179,18 +192,29 @@ module mee_md (
 
     always @(posedge clk) begin
         for (k = 0; k < BEAT_DEPTH; k = k + 1) begin
+            if (!rst_n) begin
+                beat_last_q[k] <= 1'b0;
+            end else if (beat_push && (beat_base == k)) begin
+                beat_last_q[k] <= 1'b0;
+            end else if (beat_push && (beat_base + 3'd1 == k)) begin
+                beat_last_q[k] <= 1'b1;
+            end else if (beat_pop && (k < BEAT_DEPTH - 1)) begin
+                beat_last_q[k] <= beat_last_q[k+1];
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        for (k = 0; k < BEAT_DEPTH; k = k + 1) begin
             if (beat_push && (beat_base == k)) begin
                 beat_data_q[k] <= accept_data[255:0];
                 beat_strb_q[k] <= accept_strb[31:0];
-                beat_last_q[k] <= 1'b0;
             end else if (beat_push && (beat_base + 3'd1 == k)) begin
                 beat_data_q[k] <= accept_data[511:256];
                 beat_strb_q[k] <= accept_strb[63:32];
-                beat_last_q[k] <= 1'b1;
             end else if (beat_pop && (k < BEAT_DEPTH - 1)) begin
                 beat_data_q[k] <= beat_data_q[k+1];
                 beat_strb_q[k] <= beat_strb_q[k+1];
-                beat_last_q[k] <= beat_last_q[k+1];
             end
         end
     end

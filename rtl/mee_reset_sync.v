@@ -2,10 +2,12 @@
 // mee_reset_sync.v   Reset synchronizer, asynchronous assert
 // ----------------------------------------------------------------------------
 
-module mee_reset_sync (
-    input      clk,
-    input      rst_n_in,
-    output reg rst_n_out
+module mee_reset_sync #(
+    parameter COPIES = 1
+) (
+    input                   clk,
+    input                   rst_n_in,
+    output reg [COPIES-1:0] rst_n_out
 );
 
     reg release_stage;
@@ -13,13 +15,27 @@ module mee_reset_sync (
     // The only asynchronous reset in the design. It lets every port ready and
     // valid drop in the cycle the reset arrives, while release stays synchronous.
     always @(posedge clk or negedge rst_n_in) begin
-        if (!rst_n_in) begin
+        if (!rst_n_in)
             release_stage <= 1'b0;
-            rst_n_out     <= 1'b0;
-        end else begin
+        else
             release_stage <= 1'b1;
-            rst_n_out     <= release_stage;
-        end
     end
+
+    // Each unit takes its own output flop, placed beside it, so that no single flop
+    // drives the synchronous reset of the whole die. keep stops synthesis from
+    // merging the copies back into one.
+    genvar copy;
+
+    generate
+        for (copy = 0; copy < COPIES; copy = copy + 1) begin : output_stage
+            (* keep *)
+            always @(posedge clk or negedge rst_n_in) begin
+                if (!rst_n_in)
+                    rst_n_out[copy] <= 1'b0;
+                else
+                    rst_n_out[copy] <= release_stage;
+            end
+        end
+    endgenerate
 
 endmodule

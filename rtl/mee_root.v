@@ -41,10 +41,13 @@ module mee_root (
             align_valid <= request_valid;
     end
 
+    // loaded only by a root grant, so the copy stays beside the macros
     always @(posedge clk) begin
-        align_op   <= request_op;
-        align_row  <= request_row;
-        align_slot <= request_slot;
+        if (request_valid) begin
+            align_op   <= request_op;
+            align_row  <= request_row;
+            align_slot <= request_slot;
+        end
     end
 
     wire         align_read  = align_valid & ((align_op == OP_LOOKUP) | (align_op == OP_INCR));

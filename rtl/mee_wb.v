@@ -331,6 +331,19 @@ module mee_wb (
   wire [511:0] parent_buffer = (parent_level == 2'd1) ? ancestor_l1 : ancestor_l2;
   wire [5:0]   parent_minor  = minor_select(parent_buffer[447:64], parent_slot);
 
+  // S_CHAIN_LOCAL is entered only from S_CHAIN_INCR, in which the chain
+  // buffers and current_index hold still because every read is awaited, so
+  // the minor registered there is still the parent's.
+  reg  [5:0]   parent_minor_held;
+  reg          parent_saturated;
+
+  always @(posedge clk) begin
+    parent_minor_held <= parent_minor;
+    parent_saturated  <= (parent_minor == 6'd63);
+  end
+
+  wire [5:0]   parent_minor_next = parent_minor_held + 6'd1;
+
   wire parent_in_chain   = (parent_level == 2'd1) ? ancestor_valid[1] :
                            (parent_level == 2'd2) ? ancestor_valid[2] : 1'b0;
   wire overflow_in_chain = overflow_chain & ((overflow_level == 2'd1) ? ancestor_valid[1] :
@@ -348,7 +361,14 @@ module mee_wb (
 
   wire [63:0] locked_major     = locked_counters[63:0];
   wire [5:0]  locked_minor     = minor_select(locked_counters[447:64], child);
-  wire [63:0] locked_major_new = locked_counters[63:0] + 64'd1;
+
+  // The incremented major is registered a cycle after the locked counters
+  // load. Every use lies at least two cycles after a load.
+  reg  [63:0] locked_major_new;
+
+  always @(posedge clk) begin
+    locked_major_new <= locked_counters[63:0] + 64'd1;
+  end
 
   wire [1:0]  child_level = overflow_level - 2'd1;
   wire [23:0] child_index = {overflow_index[17:0], child};
@@ -438,10 +458,10 @@ module mee_wb (
   // is public in DRAM anyway.
   wire load_victim = victim_arrives;
   wire load_l1     = (md_rd_valid & ((md_rd_tag == 6'd49) | (md_rd_tag == TAG_MACS)))
-                   | (state == S_CHAIN_LOCAL & parent_level == 2'd1 & parent_minor != 6'd63)
+                   | (state == S_CHAIN_LOCAL & parent_level == 2'd1 & ~parent_saturated)
                    | (state == S_OVF_FINISH & overflow_in_chain & overflow_level == 2'd1);
   wire load_l2     = (md_rd_valid & (md_rd_tag == 6'd50))
-                   | (state == S_CHAIN_LOCAL & parent_level == 2'd2 & parent_minor != 6'd63)
+                   | (state == S_CHAIN_LOCAL & parent_level == 2'd2 & ~parent_saturated)
                    | (state == S_OVF_FINISH & overflow_in_chain & overflow_level == 2'd2);
   wire load_child  = (md_rd_valid & (md_rd_tag == TAG_CHILD))
                    | (ct_valid & ((ct_tag == TAG_OLD) | (ct_tag == TAG_NEW)));
@@ -468,7 +488,7 @@ module mee_wb (
     if (md_rd_valid && (md_rd_tag == 6'd49 || md_rd_tag == TAG_MACS))
       ancestor_l1 <= md_rd_data;
     else if (state == S_CHAIN_LOCAL)
-      ancestor_l1 <= minor_replace(ancestor_l1, parent_slot, parent_minor + 6'd1);
+      ancestor_l1 <= minor_replace(ancestor_l1, parent_slot, parent_minor_next);
     else
       ancestor_l1 <= {ancestor_l1[511:448], 384'd0, locked_major_new};
   end
@@ -477,7 +497,7 @@ module mee_wb (
     if (md_rd_valid && md_rd_tag == 6'd50)
       ancestor_l2 <= md_rd_data;
     else if (state == S_CHAIN_LOCAL)
-      ancestor_l2 <= minor_replace(ancestor_l2, parent_slot, parent_minor + 6'd1);
+      ancestor_l2 <= minor_replace(ancestor_l2, parent_slot, parent_minor_next);
     else
       ancestor_l2 <= {ancestor_l2[511:448], 384'd0, locked_major_new};
   end
@@ -919,7 +939,7 @@ module mee_wb (
         end
 
         S_CHAIN_LOCAL: begin
-          if (parent_minor == 6'd63) begin
+          if (parent_saturated) begin
             overflow_chain <= 1'b1;
             overflow_level <= parent_level;
             overflow_index <= parent_index;
@@ -928,7 +948,7 @@ module mee_wb (
             lock_index     <= parent_index;
             state          <= S_OVF_DRAIN;
           end else begin
-            new_counter    <= {parent_buffer[63:0], parent_minor + 6'd1};
+            new_counter    <= {parent_buffer[63:0], parent_minor_next};
             state          <= S_REMAC_PAD;
           end
         end

@@ -71,12 +71,15 @@ module skikda_mee #(
     // Resets and test control
     // ------------------------------------------------------------------------
 
-    wire core_rst_n;
-    wire fabric_rst_n;
-    wire test_clear;
-    wire scan_enable_int;
+    // one core reset copy per unit: test, csr, xbar, md, lanes, front, walk, wb
+    wire [7:0] core_rst_n;
+    wire       fabric_rst_n;
+    wire       test_clear;
+    wire       scan_enable_int;
 
-    mee_reset_sync u_core_reset (
+    mee_reset_sync #(
+        .COPIES     (8)
+    ) u_core_reset (
         .clk        (clk),
         .rst_n_in   (rst_n),
         .rst_n_out  (core_rst_n)
@@ -90,7 +93,7 @@ module skikda_mee #(
 
     mee_test_ctrl u_test (
         .clk              (clk),
-        .rst_n            (core_rst_n),
+        .rst_n            (core_rst_n[0]),
         .test_mode        (test_mode),
         .scan_en          (scan_en),
         .test_clear       (test_clear),
@@ -127,7 +130,7 @@ module skikda_mee #(
         .hclk           (hclk),
         .hrst_n         (fabric_rst_n),
         .clk            (clk),
-        .rst_n          (core_rst_n),
+        .rst_n          (core_rst_n[1]),
         .test_clear     (test_clear),
         .hsel           (ahb_hsel),
         .haddr          (ahb_haddr),
@@ -182,7 +185,7 @@ module skikda_mee #(
 
     mee_xbar u_xbar (
         .clk           (clk),
-        .rst_n         (core_rst_n),
+        .rst_n         (core_rst_n[2]),
         .scan_enable   (scan_enable_int),
         .test_clear    (test_clear),
         .inval_all     (inval_all),
@@ -222,7 +225,7 @@ module skikda_mee #(
 
     mee_md u_md (
         .clk              (clk),
-        .rst_n            (core_rst_n),
+        .rst_n            (core_rst_n[3]),
         .client_valid     (mdc_cmd_valid),
         .client_ready     (mdc_cmd_ready),
         .client_write     (mdc_cmd_write),
@@ -327,7 +330,7 @@ module skikda_mee #(
         for (lane = 0; lane < HASH_LANES; lane = lane + 1) begin : g_lane
             mee_lane u_lane (
                 .clk         (clk),
-                .rst_n       (core_rst_n),
+                .rst_n       (core_rst_n[4]),
                 .test_clear  (test_clear),
                 .scan_enable (scan_enable_int),
                 .key         (key),
@@ -354,7 +357,7 @@ module skikda_mee #(
         .HASH_LANES (HASH_LANES)
     ) u_front (
         .clk              (clk),
-        .rst_n            (core_rst_n),
+        .rst_n            (core_rst_n[5]),
         .test_clear       (test_clear),
         .key_loaded       (key_loaded),
         .tree_ready       (tree_ready),
@@ -474,7 +477,7 @@ module skikda_mee #(
 
     mee_walk u_walk (
         .clk            (clk),
-        .rst_n          (core_rst_n),
+        .rst_n          (core_rst_n[6]),
         .scan_enable    (scan_enable_int),
         .test_clear     (test_clear),
         .key_loaded     (key_loaded),
@@ -553,7 +556,7 @@ module skikda_mee #(
 
     mee_wb u_wb (
         .clk              (clk),
-        .rst_n            (core_rst_n),
+        .rst_n            (core_rst_n[7]),
         .scan_enable      (scan_enable_int),
         .test_clear       (test_clear),
         .key_loaded       (key_loaded),
