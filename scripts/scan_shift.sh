@@ -1,0 +1,123 @@
+#!/bin/sh
+# ============================================================================
+# scan_shift.sh : scan shift simulation through every chain
+# ============================================================================
+
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+build=$root/build/checks/scan
+netlist=${SCAN_NETLIST:-build/final/skikda_mee.v}
+chain_report=${SCAN_CHAINS:-build/place/scan_chains.rpt}
+kit_models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+lib_dir=${LIB_DIR:-build/lib}
+trace_limit=600
+compile_limit=2400
+time_limit=600
+
+fail() {
+    echo "SCAN FAIL: $*"
+    exit 1
+}
+
+cd "$root" || fail "no project root"
+
+# ---------------------------------------------------------------- inputs
+[ -f "$netlist" ] || fail "netlist missing ($netlist)"
+[ -f "$chain_report" ] || fail "chain report missing ($chain_report)"
+for file in tb/scan_shift_tb.v tb/macros/*.v; do
+    [ -f "$file" ] || fail "$file missing"
+done
+rm -rf "$build"
+mkdir -p "$build/models" || fail "cannot create $build"
+
+# ---------------------------------------------------------------- chain lengths
+awk '
+    /^chain +[0-9]+ +length +[0-9]+ +fabric +[0-9]+ +first .* last .*$/ { print $2, $4; next }
+    { print "unparsed: " $0; bad = 1 }
+    END { exit bad }
+' "$chain_report" > "$build/report_lengths.txt" \
+    || fail "chain report $(grep unparsed "$build/report_lengths.txt" | head -n 1)"
+sort -n -o "$build/report_lengths.txt" "$build/report_lengths.txt"
+[ "$(cut -d ' ' -f 1 "$build/report_lengths.txt" | tr '\n' ' ')" = "0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 " ] \
+    || fail "chain report does not list chains 0 to 15 once each"
+
+# ---------------------------------------------------------------- chains in the netlist
+SCAN_NETLIST=$netlist SCAN_BUILD=$build timeout $trace_limit \
+    openroad -exit -no_init scripts/scan_trace.tcl > "$build/trace.log" 2>&1
+status=$?
+[ $status -ne 124 ] || fail "chain trace time-out after $trace_limit s"
+[ $status -eq 0 ] || fail "chain trace: $(grep -m 1 -E 'SCAN FAIL|Error' "$build/trace.log" || echo "exit $status")"
+awk '{ print $2, $4 }' "$build/chains.txt" > "$build/traced_lengths.txt"
+cmp -s "$build/report_lengths.txt" "$build/traced_lengths.txt" \
+    || fail "chain lengths in the netlist differ from the chain report"
+
+# ---------------------------------------------------------------- cell models
+# Flops and latches come from the kit's Liberty, whose models update
+# through nonblocking assignments and so cannot race along the clock tree.
+# The clock gate has no Liberty function, so its model is the kit's Verilog.
+liberty=
+for flavour in LVT SLVT; do
+    for family in AO INVBUF OA SIMPLE SEQ; do
+        file=$(ls "$lib_dir"/asap7sc7p5t_${family}_${flavour}_SS_nldm_*.lib 2>/dev/null)
+        [ "$(echo "$file" | wc -w)" -eq 1 ] || fail "no single $family $flavour Liberty in $lib_dir (make libs)"
+        liberty="$liberty $file"
+    done
+done
+yosys -q -p "read_liberty -ignore_miss_func $liberty; write_verilog -noattr $build/models/cells.v" \
+    > "$build/models.log" 2>&1 || fail "yosys cannot read the Liberty (see $build/models.log)"
+clock_gate_model=$(ls "$kit_models"/asap7sc7p5t_SEQ_RVT_TT_*.v 2>/dev/null | head -n 1)
+[ -n "$clock_gate_model" ] || fail "no SEQ model in $kit_models"
+{
+    awk '/^primitive altos_latch /, /^endprimitive/ { print } /^endprimitive/ { exit }' "$clock_gate_model"
+    for flavour in L SL; do
+        awk '/^module ICGx1_ASAP7_75t_R /, /^endmodule/' "$clock_gate_model" \
+            | sed "s/ICGx1_ASAP7_75t_R/ICGx1_ASAP7_75t_$flavour/"
+    done
+} > "$build/models/clock_gate.v"
+grep -q "^module ICGx1_ASAP7_75t_SL " "$build/models/clock_gate.v" || fail "no ICGx1 model in $clock_gate_model"
+
+# ---------------------------------------------------------------- simulation
+# Both models are built at once, one thread each, since most of a build is
+# Verilator's own single-threaded pass. The C++ is left unoptimized because
+# compiling it takes far longer than the shifts it runs.
+build() {
+    name=$1
+    design=$2
+    timeout $compile_limit verilator --binary --timing -j 1 --timescale 1ns/1ps \
+        -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+        -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+        --top-module scan_shift_tb -I"$build" --Mdir "$build/$name" -o scan_shift \
+        tb/scan_shift_tb.v "$design" tb/macros/*.v "$build"/models/*.v "$build/physical_cells.v" \
+        > "$build/$name.build.log" 2>&1
+    echo $? > "$build/$name.status"
+}
+
+run() {
+    name=$1
+    shift
+    timeout $time_limit "$build/$name/scan_shift" "$@" > "$build/$name.log" 2>&1
+    status=$?
+    [ $status -ne 124 ] || fail "$name: time-out after $time_limit s"
+    [ $status -eq 0 ] || fail "$name: simulation exited with $status (see $build/$name.log)"
+}
+
+build netlist "$netlist" &
+build broken "$build/broken.v" &
+wait
+for name in netlist broken; do
+    status=$(cat "$build/$name.status" 2>/dev/null || echo missing)
+    [ "$status" != 124 ] || fail "$name: Verilator time-out after $compile_limit s"
+    [ "$status" = 0 ] || fail "$name: Verilator failed (see $build/$name.build.log)"
+done
+
+run netlist
+grep -E '^(chain|key|SCAN)' "$build/netlist.log"
+grep -q '^SCAN FAIL' "$build/netlist.log" && fail "see $build/netlist.log"
+grep -q '^SCAN PASS$' "$build/netlist.log" || fail "no verdict in $build/netlist.log"
+
+# The same flush on a copy with one scan input moved must fail on chain 0.
+run broken +flush_only
+grep -q '^SCAN FAIL: chain 0 ' "$build/broken.log" || fail "the broken chain 0 was not detected (see $build/broken.log)"
+echo "broken copy: $(grep -m 1 '^SCAN FAIL: chain 0 ' "$build/broken.log" | sed 's/^SCAN FAIL: //')"
+echo "scan: 16 chains of $netlist flushed, key flops clear after test_mode"
