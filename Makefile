@@ -87,6 +87,8 @@ $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha256
 	$(OPENROAD) -log $(BUILD)/final/final.log flow/finish.tcl
 
 # ---------------------------------------------------------------- checks
+include mk/checks.mk
+
 check-placed: $(BUILD)/place/$(DESIGN).odb
 	$(OPENROAD) -log $(BUILD)/place/check_placed.log scripts/check_placed.tcl
 
@@ -94,17 +96,20 @@ check-placed: $(BUILD)/place/$(DESIGN).odb
 views: final
 	$(OPENROAD) -log $(BUILD)/final/views.log flow/views.tcl
 
-signoff: views
+signoff: views check-fourstate check-scan check-reserved check-clocks check-vt
 	$(SIGNOFF) run $(CONFIG)
 
 model:
 	$(MAKE) -C model
 
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
-ci: bench place check-placed
-	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/place/$(DESIGN).odb
+# The test command: function checks with mutants, the flow through placement,
+# the floorplan and scan check and the early sign-off run on the placed design.
+ci: place check-placed
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j 12 --out $(BUILD)/signoff/function
+	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/place/$(DESIGN).odb -j 12
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts \

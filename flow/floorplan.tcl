@@ -286,12 +286,9 @@ source flow/pdn.tcl
 # Every third M7 track over the block belongs to the top level's PHY buses.
 # A routing obstruction covers each from the floorplan on.
 set m7          [$tech findLayer $reserved_layer]
-set track_first 0.016
-set track_pitch 0.064
 set half_width  [expr {[$m7 getWidth] / 2.0 / $dbu}]
 set reserved    0
-for {set track 0} {$track_first + $track * $track_pitch < $die_width} {incr track $reserved_every} {
-    set x [expr {$track_first + $track * $track_pitch}]
+foreach x [reserved_tracks $die_width] {
     odb::dbObstruction_create $block $m7 [um [expr {$x - $half_width}]] 0 \
         [um [expr {$x + $half_width}]] [um $die_height]
     incr reserved

@@ -23,9 +23,9 @@ set m8_width    1.6
 set m8_pitch    [expr {2 * $m6_pitch}]
 set m8_spacing  [expr {$m6_pitch / 2 - $m8_width}]
 set m8_offset   $m6_offset
-set m7_period   [expr {3 * 0.064}]
+set m7_period   [expr {$reserved_every * $reserved_pitch}]
 set m7_pitch    [expr {28 * $m7_period}]
-set m7_first    [expr {0.016 + 0.064}]
+set m7_first    [expr {$reserved_first + $reserved_pitch}]
 set m7_offset   [expr {$m7_first + $m7_period * ceil(($core_left - $m7_first) / $m7_period) - $core_left}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9

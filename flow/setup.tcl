@@ -108,6 +108,19 @@ set max_signal_layer  M7
 set min_clock_layer   M4
 set reserved_layer    M7
 set reserved_every    3
+set reserved_first    0.016
+set reserved_pitch    0.064
+
+# Centres in um of the reserved M7 tracks over a die of this width. The
+# floorplan obstructs them and the reserved-track check reads them back.
+proc reserved_tracks {die_width} {
+    global reserved_first reserved_pitch reserved_every
+    set centres {}
+    for {set track 0} {$reserved_first + $track * $reserved_pitch < $die_width} {incr track $reserved_every} {
+        lappend centres [expr {$reserved_first + $track * $reserved_pitch}]
+    }
+    return $centres
+}
 
 # Modes
 set sdc_func          sdc/skikda_mee_func.sdc

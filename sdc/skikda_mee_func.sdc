@@ -72,11 +72,11 @@ set_output_delay {*}$fabric_clock -max 1000 $ahb_outputs
 set_output_delay {*}$fabric_clock -min 0    $ahb_outputs
 
 # ---------------------------------------------------------------- scan ports, south
-# Scan data moves only in shift. Here the ports keep a zero budget so
+# Scan data moves only in shift. Here the ports keep a small budget so
 # that their paths stay timed.
-set_input_delay  {*}$core_clock   -max 0    [get_ports scan_in*]
+set_input_delay  {*}$core_clock   -max 100  [get_ports scan_in*]
 set_input_delay  {*}$core_clock   -min 0    [get_ports scan_in*]
-set_output_delay {*}$core_clock   -max 0    [get_ports scan_out*]
+set_output_delay {*}$core_clock   -max 100  [get_ports scan_out*]
 set_output_delay {*}$core_clock   -min 0    [get_ports scan_out*]
 
 # ---------------------------------------------------------------- resets
