@@ -91,6 +91,13 @@ include mk/checks.mk
 
 check-placed: $(BUILD)/place/$(DESIGN).odb
 	$(OPENROAD) -log $(BUILD)/place/check_placed.log scripts/check_placed.tcl
+	PLACED_DB=$(BUILD)/place/$(DESIGN).odb BAD_DB=$(BUILD)/place/bad_placed.odb \
+	    $(OPENROAD) tests/cases/bad_placed.tcl > $(BUILD)/place/bad_placed.log
+	if PLACED_DB=$(BUILD)/place/bad_placed.odb $(OPENROAD) scripts/check_placed.tcl \
+	    > $(BUILD)/place/check_bad.log 2>&1; then \
+	    echo "check_placed passed a damaged database"; exit 1; fi
+	grep -q "FAIL  macro-orient" $(BUILD)/place/check_bad.log
+	grep -q "FAIL  chains" $(BUILD)/place/check_bad.log
 
 # ---------------------------------------------------------------- views and sign-off
 views: final

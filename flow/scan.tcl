@@ -57,18 +57,32 @@ proc is_iterm {object} {
     return [string match *dbITerm $object]
 }
 
+# Drivers are cached by net, because the scan enable and the clock nets
+# have tens of thousands of loads and are asked for once per flop.
+set net_drivers [dict create]
+
 proc net_driver {net} {
+    global net_drivers
+    if {[dict exists $net_drivers $net]} {
+        return [dict get $net_drivers $net]
+    }
+    set found NULL
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
-            return $iterm
+            set found $iterm
+            break
         }
     }
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} {
-            return $bterm
+    if {$found eq "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                set found $bterm
+                break
+            }
         }
     }
-    return NULL
+    dict set net_drivers $net $found
+    return $found
 }
 
 # Port that clocks a pin, through clock gates, buffers and inverters
@@ -295,6 +309,7 @@ proc scan_stitch {report_file} {
                 foreach iterm [$old_net getITerms] {
                     odb::dbInst_destroy [$iterm getInst]
                 }
+                dict unset ::net_drivers $old_net
                 odb::dbNet_destroy $old_net
             }
         }

@@ -214,7 +214,7 @@ foreach obstruction [$block getObstructions] {
     set center [expr {([$box xMin] + [$box xMax]) / 2}]
     set track  [expr {($center - $track_first) / $track_pitch}]
     if {($center - $track_first) % $track_pitch != 0 || $track % $reserved_period != 0 \
-            || [$box yMin] > [$die yMin] || [$box yMax] < [$die yMax] || [$box dx] < 2 * $half_width} {
+            || [$box yMin] > [$die yMin] || [$box yMax] < [$die yMax] || [$box getDX] < 2 * $half_width} {
         incr stray
         continue
     }
@@ -229,31 +229,26 @@ for {set track 0} {$track_first + $track * $track_pitch < [$die xMax]} {incr tra
 verdict reserved-m7 [expr {$missing == 0 && $stray == 0}] \
     "[dict size $covered] tracks obstructed over the die, $missing missing, $stray other $reserved_layer obstructions"
 
-# Supply shapes on M7 must keep to the free tracks
+# Supply shapes on M7 must keep a spacing clear of every reserved track,
+# and every via to M7 must land inside an M7 shape of its own net.
 set spacing [$m7 getSpacing]
 set supply_hits 0
+set loose_vias  0
 foreach net [$block getNets] {
     if {![$net isSpecial]} {
         continue
     }
+    set stubs {}
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
-            if {[$box isVia]} {
-                set via [$box getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$box getBlockVia]
-                }
-                set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-                if {$reserved_layer ni $layers} {
-                    continue
-                }
-            } elseif {[[$box getTechLayer] getName] ne $reserved_layer} {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne $reserved_layer} {
                 continue
             }
+            lappend stubs [box_list $box]
             set low  [expr {[$box xMin] - $spacing - $half_width}]
             set high [expr {[$box xMax] + $spacing + $half_width}]
-            set first [expr {int(ceil(($low - $track_first) / double($track_pitch)))}]
-            for {set track $first} {$track_first + $track * $track_pitch < $high} {incr track} {
+            set track [expr {int(floor(($low - $track_first) / double($track_pitch))) + 1}]
+            for {} {$track_first + $track * $track_pitch < $high} {incr track} {
                 if {$track % $reserved_period == 0} {
                     incr supply_hits
                     break
@@ -261,8 +256,36 @@ foreach net [$block getNets] {
             }
         }
     }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                continue
+            }
+            set via [$box getTechVia]
+            if {$via eq "NULL"} {
+                set via [$box getBlockVia]
+            }
+            if {$reserved_layer ni [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} {
+                continue
+            }
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set landed 0
+            foreach stub $stubs {
+                lassign $stub x1 y1 x2 y2
+                if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+                    set landed 1
+                    break
+                }
+            }
+            if {!$landed} {
+                incr loose_vias
+            }
+        }
+    }
 }
-verdict reserved-supply [expr {$supply_hits == 0}] "$supply_hits supply shapes or vias on or beside a reserved track"
+verdict reserved-supply [expr {$supply_hits == 0 && $loose_vias == 0}] \
+    "$supply_hits supply shapes within spacing of a reserved track, $loose_vias vias off an M7 stub"
 
 # ---------------------------------------------------------------- routing layers
 set high_pins 0

@@ -1,0 +1,67 @@
+=====================================
+Placement timing, first and second run
+=====================================
+
+1. Runs
+=======
+
+Both runs placed the full two-lane netlist on the same floorplan (die 336.15 x 224.10 um,
+52.1% starting utilization) and were timed at SS with ideal clocks, 27 ps setup
+uncertainty and 5% derates. The following table gives the figures. Hold at placement is
+with ideal clocks and says little.
+
+=========== ========= ========== ============= ========== ==========================
+run         commit    WNS (ps)   TNS (ns)      hold (ps)  cell area and utilization
+=========== ========= ========== ============= ========== ==========================
+place-1     8208e40   -394.7     -881.1        12.5       38,291 um2, 54%
+place-2     c1d4131   -117.6     -75.9         13.9       37,881 um2, 53%
+=========== ========= ========== ============= ========== ==========================
+
+2. First run
+============
+
+1,912 of the worst 2,000 endpoints ended in the far banks' cycle-2 logic. The worst
+path started at the crossbar's pipeline record in the hub and crossed the die to bank 3::
+
+    u_xbar.stage2_record[2]_reg/QN -> u_xbar.u_bank3.replace_way[10]_reg/D
+    place42882 BUFx6f 30.3, place42881 BUFx10 53.8, place42880 BUFx6f 96.7 ...
+    1247.3 data arrival time, -394.7 slack (VIOLATED)
+
+Each bank kept its own copy of the request in cycles 2 to 5, but the copies held the same
+values as the crossbar's records, and synthesis merged them into one copy in the hub. The
+banks now load their copies only on their own grant, so the copies stay apart and are placed
+beside each bank, and the replacement way is chosen from the valid and LRU flops while the
+tag macro is read. The sequencer's lock and hold registers (-200 ps) took a 64-to-1 minor
+select and its overflow test in the same cycle; both are now registered a cycle early, and
+major+1 as well. The core reset synchronizer drove about 23,000 loads from one flop, and now
+gives each unit its own output flop.
+
+3. Second run
+=============
+
+The following table gives the failing endpoints of the second run by start and end unit,
+from the run's endpoint report (the worst 2,334 endpoints).
+
+=========================== ========== =========
+start and end               endpoints  worst ps
+=========================== ========== =========
+front end internal          292        -117.6
+request port to front end   173        -109.5
+sequencer hold to front end 74         -98.1
+metadata tag to walker      24         -86.0
+crossbar internal           987        -85.9
+md_wd_ready to mee_md       449        -46.0
+walker to front end         84         -26.9
+=========================== ========== =========
+
+The worst path is the front end's pass computation, from the captured slot through the MAC
+compare into the entry's pass flag::
+
+    u_front.capture_slot_q[0]_reg/QN -> u_front.entry_pass[9]_reg/D
+    970.9 data arrival time, -117.6 slack (VIOLATED)
+
+The request address input has 589 ps after its 320 ps budget and feeds the same-line
+compare against every queue entry in the cycle of acceptance. md_wd_ready pops the
+write-beat queue directly and fans out to 449 flops. These need RTL changes: register the
+address before the compare, split the MAC compare from the pass flag, and register the write
+data ready. Placed WNS is not yet within 45 ps of the period, so this item stays open.
