@@ -379,7 +379,7 @@ scan            shift clock  2.0 ns       tester, `shift` mode only
 8.1 Scheme
 ----------
 
-Each reset is asserted asynchronously and released through a two-flop `mee_reset_sync` in its
+Each reset is asserted asynchronously and released through a `mee_reset_sync` of two flop stages in its
 own domain, on the second rising edge of that clock after the reset input rises. Both clocks
 must run during either reset. Every valid and ready of a port drops in the cycle its domain's
 reset arrives and stays low while the logic behind the port is in reset, so no port accepts a

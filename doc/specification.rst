@@ -19,8 +19,8 @@ counters. A verification walk stops at the first block found in the on-die count
 section 2.3 of the same paper, because a cached block has already been verified. Parents are
 computed from the address alone, and the tree has a fixed shape.
 
-The block is flat, with about 50,000 standard cells and 14 SRAM macros in ASAP7, and runs at
-1.1 GHz. Its size is set by the number of hash lanes (`HASH_LANES`, 2 to 4). With counters
+The block is flat, with 14 SRAM macros in ASAP7, and runs at 1.1 GHz. It was planned at about
+50,000 standard cells, and its synthesized netlist holds about 145,000 (section 3). Its size is set by the number of hash lanes (`HASH_LANES`, 2 to 4). With counters
 hitting in the cache it verifies one line every 8/`HASH_LANES` cycles. `HASH_LANES` is 2, so
 the target is one line every 4 cycles, or 17.6 GB/s (35.2 GB/s at four lanes).
 
@@ -531,7 +531,10 @@ small and serves the register block in the south gap.
 ----------
 
 `rst_n` resets the core and `hresetn` the fabric side. Each is asserted asynchronously and
-released through a `mee_reset_sync` in its own domain. All other flops reset synchronously,
+released through a `mee_reset_sync` in its own domain. The core synchronizer has one release
+flop and one output flop for each unit, so that no single flop drives the reset of the whole
+die, and every output flop asserts and releases on the same edges. All other flops reset
+synchronously,
 because no ASAP7 scan flop has an asynchronous reset. Every valid and ready of a port is the
 AND of a flop and the synchronized reset, so it drops in the cycle the reset arrives. What each
 reset does alone and its minimum length are given in the interface specification.

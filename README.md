@@ -43,6 +43,24 @@ times the planned 50,000 cells (`runs/synth-first.rst`); scan chains still end o
 synchronizer's first stage in one placement; coverage is not yet in CI. The open sign-off
 items stand in `signoff/pending`. The block is not signed off.
 
+Known weaknesses, found by tests, probes or reading, and not yet mended:
+
+- A second `INIT_CMD` written during an initialization sets tree ready for a few cycles
+  between the two runs.
+- Misses on several leaves under one absent L1 block restart walks after merging on the
+  parent: six reads fetched the leaves seven times. Answers are correct.
+- The sequencer works on one job at a time. A leaf overflow takes about 4,400 cycles for its
+  64 lines, and initialization writes one block per pad round trip. The walker has one fill in
+  flight at a time.
+- The test-mode clear leaves the data of the walk-slot buffers in place and clears their valid
+  state; the data is counter and MAC data that DRAM holds in the clear.
+- Mutant 28 (bank 3 ignoring an overflow in its row update) survives; by reasoning it changes
+  no port behaviour. Control mutants 109 and 111 have no test yet.
+- Yosys reports lane staging words of `mee_front_lanes` used without a driver when synthesized
+  at four lanes; the two-lane netlist is not affected, and the four-lane case is not tested.
+- The scan shift simulation has run only on a trial stitch, not on the final netlist, and its
+  key comparison has not been shown to fail on a design whose key is not cleared.
+
 CI (`.ci/run`, which calls `make ci`) takes about an hour, most of it synthesis, placement and
 the mutants, against the 20 minutes aimed at.
 
