@@ -56,8 +56,9 @@ Known weaknesses, found by tests, probes or reading, and not yet mended:
   state; the data is counter and MAC data that DRAM holds in the clear.
 - Mutant 28 (bank 3 ignoring an overflow in its row update) survives; by reasoning it changes
   no port behaviour. Control mutants 109 and 111 have no test yet.
-- Yosys reports lane staging words of `mee_front_lanes` used without a driver when synthesized
-  at four lanes; the two-lane netlist is not affected, and the four-lane case is not tested.
+- Word 0 of each lane's staging array in `mee_front_lanes` is never written, because that word
+  goes straight to the lane, and is selected only by a read pointer value that never occurs.
+  Yosys warns that it has no driver, and synthesis ties it to zero; the array should drop it.
 - The scan shift simulation has run only on a trial stitch, not on the final netlist, and its
   key comparison has not been shown to fail on a design whose key is not cleared.
 
