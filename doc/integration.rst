@@ -126,7 +126,8 @@ clock. Leaving test needs `test_mode` low, a core reset, a key write and an init
 8. Hand-off
 ===========
 
-The views in the following table come from one build, made by `make views` after sign-off.
+The views in the following table are to come from one build, made by `make views` after
+sign-off. The flow stops after placement at this revision, so none of them exists yet.
 
 =============== =====================================================================
 View            Contents
