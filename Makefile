@@ -115,7 +115,7 @@ bench:
 # The test command: function checks with mutants, the flow through placement,
 # the floorplan and scan check and the early sign-off run on the placed design.
 ci: place check-placed
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j 12 --out $(BUILD)/signoff/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 12 --out $(BUILD)/signoff/function
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/place/$(DESIGN).odb -j 12
 
 clean:

@@ -28,6 +28,7 @@ here is signed off.
 | static IR drop | at most 3% per rail | not run | open |
 | reserved M7 tracks | no block wire, pin or supply shape | 1,751 tracks obstructed from the floorplan; not routed yet | open |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | met |
+| coverage | 90% of lines and branches | 98.7% of lines, 98.0% of branches | met |
 
 ## State
 
@@ -39,9 +40,8 @@ at four, three and two lanes; the floorplan, power grid and placement of the ful
 Open: placed setup timing misses by 117.6 ps (paths in the front end, the request port, the
 crossbar and the write-data ready, listed in `runs/place-timing.rst`); the clock tree, routing,
 GDS, the hand-off views and the full sign-off have not been run; the design is about three
-times the planned 50,000 cells (`runs/synth-first.rst`); scan chains still end on a
-synchronizer's first stage in one placement; coverage is not yet in CI. The open sign-off
-items stand in `signoff/pending`. The block is not signed off.
+times the planned 50,000 cells (`runs/synth-first.rst`). The open sign-off items stand in
+`signoff/pending`. The block is not signed off.
 
 Known weaknesses, found by tests, probes or reading, and not yet mended:
 
@@ -76,7 +76,7 @@ the protocol models.
 
 | command | result |
 |---|---|
-| `make ci` | the test command: lock, design and bench checks with mutants, the flow through placement, the floorplan check and the early sign-off run |
+| `make ci` | the test command: lock, design, bench, coverage and mutant checks, the flow through placement, the floorplan check and the early sign-off run |
 | `make bench` | every bench run on the RTL |
 | `make model` | the Murphi protocol models (outside CI, several minutes) |
 | `make place` | synthesis, scan flops, floorplan, grid and placement |
