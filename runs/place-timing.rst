@@ -5,8 +5,8 @@ Placement timing, first and second run
 1. Runs
 =======
 
-Both runs placed the full two-lane netlist on the same floorplan (die 336.15 x 224.10 um,
-52.1% starting utilization) and were timed at SS with ideal clocks, 27 ps setup
+The first run placed the two-lane netlist on a die of 336.15 x 224.10 um and the second on
+336.96 x 224.64 um, both at 52.1% starting utilization, and were timed at SS with ideal clocks, 27 ps setup
 uncertainty and 5% derates. The following table gives the figures. Hold at placement is
 with ideal clocks and says little.
 

@@ -11,7 +11,7 @@ channel scheduler with pass or fail. The block is flat, in ASAP7, with 14 SRAM m
 ## Targets and measured results
 
 The figures below come from commit c1d4131 (bench, synthesis and the second placement,
-run `place-2` in `runs/runs.csv`). Nothing beyond placement has been built yet, so no figure
+run `place-2` in `runs/runs.csv`); coverage comes from the same RTL two commits later. Nothing beyond placement has been built yet, so no figure
 here is signed off.
 
 | target | specification | measured | state |
@@ -22,11 +22,11 @@ here is signed off.
 | throughput, `HASH_LANES` = 2 | at most 8 cycles a line per lane (one line every 4 cycles, 17.6 GB/s) | 2042 x 2 / 511 = 7.99 (`test=workload`) | met on RTL |
 | counter-cache lookup | exactly 6 cycles at every bank and the root store | 6 at minimum and maximum (`test=latency`) | met on RTL |
 | size | about 50,000 cells; sign-off bar 150,000 logic cells | 145,281 cells, 131,738 logic cells, 23,531 flops, 14 macros | bar met, planned size missed |
-| outline | 1.5 to 1, 52% starting utilization | die 336.15 x 224.10 um, 52.1% | met at the floorplan |
+| outline | 1.5 to 1, 52% starting utilization | die 336.96 x 224.64 um, 52.1% | met at the floorplan |
 | SLVT share | at most 25% of cells | 11.6% at synthesis, 4.2% after placement | met |
 | scan | 16 chains within 10% | 16 chains at placement, lengths within one flop | open until stitched on the final netlist |
 | static IR drop | at most 3% per rail | not run | open |
-| reserved M7 tracks | no block wire, pin or supply shape | 1,751 tracks obstructed from the floorplan; not routed yet | open |
+| reserved M7 tracks | no block wire, pin or supply shape | 1,755 tracks obstructed from the floorplan; not routed yet | open |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | met |
 | coverage | 90% of lines and branches | 98.7% of lines, 98.0% of branches | met |
 
