@@ -62,7 +62,7 @@ Known weaknesses, found by tests, probes or reading, and not yet mended:
 - The scan shift simulation has run only on a trial stitch, not on the final netlist, and its
   key comparison has not been shown to fail on a design whose key is not cleared.
 
-CI (`.ci/run`, which calls `make ci`) takes about an hour, most of it synthesis, placement and
+CI (`.ci/run`, which calls `make ci`) took 35 minutes in a clean clone, most of it synthesis, placement and
 the mutants, against the 20 minutes aimed at.
 
 ## Tools
