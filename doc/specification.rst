@@ -578,9 +578,11 @@ scanned.
 Raising `test_mode` clears, through their D inputs, the hash key, the valid state of the walk
 slots and of the sequencer, the return station, the lane accumulators and held pads, and the
 held AHB write data. The 512-bit block buffers keep their data, because it is counter and MAC
-data that DRAM holds in the clear and it cannot be used once its valid state is cleared. Scan
-flops take that clear only in capture, so `mee_test_ctrl` keeps the internal scan enable low
-until the clear has been applied for two cycles. The interlock opens within five core cycles
+data that DRAM holds in the clear and it cannot be used once its valid state is cleared. The test-mode
+synchronizer has one output flop for each unit that it clears, so that no single flop drives
+the clear of the whole die, and all copies change on the same edge. Scan flops take that clear
+only in capture, so `mee_test_ctrl` keeps the internal scan enable low until every copy of the
+clear has been applied for two cycles. The interlock opens within five core cycles
 after `test_mode` rises, and shifting is possible from then on. It is cleared only by the core
 reset, so leaving test mode needs a core reset, a new key and a new initialization.
 

@@ -79,15 +79,15 @@ module mee_bank (
             compare_valid <= request_valid;
     end
 
-    // Only this bank's own grant loads its request copy. Synthesis then keeps the copy here,
-    // beside the state flops, instead of merging it with the hub's pipeline record.
+    // The request copy loads in every cycle from this bank's own select, which is
+    // zero without its grant, so it needs no clock gate on the grant. The select
+    // differs from the hub's pipeline record, so synthesis keeps the copy here,
+    // beside the state flops. Every use of the copy is qualified by compare_valid.
     always @(posedge clk) begin
-        if (request_valid) begin
-            compare_op   <= request_op;
-            compare_tag  <= request_tag;
-            compare_set  <= request_set;
-            compare_slot <= request_slot;
-        end
+        compare_op   <= request_op;
+        compare_tag  <= request_tag;
+        compare_set  <= request_set;
+        compare_slot <= request_slot;
     end
 
     // ------------------------------------------------------------------------
@@ -233,7 +233,9 @@ module mee_bank (
     reg          data_read;
     reg  [2:0]   data_op;
     reg  [4:0]   data_set;
-    reg  [5:0]   data_slot;
+    reg  [63:0]  data_select;
+    reg          data_increment;
+    reg  [63:0]  increment_select;
     reg          data_way;
     reg          data_hit;
     reg          data_install;
@@ -251,10 +253,26 @@ module mee_bank (
         end
     end
 
+    // The slot is decoded a cycle early, because each select bit fans out to
+    // three minor pickers and the minor insert of cycle 4.
+    wire         address_increment = address_valid & address_hit & (address_op == OP_INCR);
+    wire [63:0]  address_select    = 64'b1 << address_slot;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            data_increment   <= 1'b0;
+            increment_select <= 64'b0;
+        end
+        else begin
+            data_increment   <= address_increment;
+            increment_select <= address_increment ? address_select : 64'b0;
+        end
+    end
+
     always @(posedge clk) begin
         data_op           <= address_op;
         data_set          <= address_set;
-        data_slot         <= address_slot;
+        data_select       <= address_select;
         data_way          <= address_way;
         data_hit          <= address_hit;
         data_install      <= address_install;
@@ -293,9 +311,9 @@ module mee_bank (
     wire [511:0] macro_row   = {data_high_out, data_low_out};
     wire [511:0] row         = row_forward ? write_row : macro_row;
 
-    wire [63:0]  slot_select = 64'b1 << data_slot;
-    wire [63:0]  next_select = 64'b1 << address_slot;
-    wire         increment   = data_valid & data_hit & (data_op == OP_INCR);
+    wire [63:0]  slot_select = data_select;
+    wire [63:0]  next_select = address_select;
+    wire         increment   = data_increment;
     reg  [5:0]   macro_minor;
     reg  [5:0]   block_minor;
     reg  [5:0]   bus_minor_next;
@@ -328,7 +346,7 @@ module mee_bank (
     always @(*) begin
         block_next = row;
         for (position = 0; position < 64; position = position + 1) begin
-            if (increment && slot_select[position])
+            if (increment_select[position])
                 block_next[64 + 6 * position +: 6] = minor_next;
         end
     end

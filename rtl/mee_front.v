@@ -1042,6 +1042,20 @@ module mee_front #(
         end
     end
 
+    // Accumulators
+    // The accumulators are left out of the queue's reset and test clear, which
+    // otherwise become the clock gate enable of all of them. An entry clears
+    // its own accumulator when it is accepted.
+    always @(posedge clk) begin
+        for (e = 0; e < DEPTH; e = e + 1) begin
+            if (accept && (tail == e)) begin
+                entry_acc[e] <= 56'd0;
+            end else begin
+                entry_acc[e] <= acc_next[e];
+            end
+        end
+    end
+
     always @(posedge clk) begin
         for (e = 0; e < DEPTH; e = e + 1) begin
             if (!run_n) begin
@@ -1063,7 +1077,6 @@ module mee_front #(
                 entry_id[e]    <= sch_req_id;
                 entry_write[e] <= sch_req_op;
                 entry_line[e]  <= new_line;
-                entry_acc[e]   <= 56'd0;
                 entry_dep[e]   <= lookup_open;
                 entry_order[e] <= mac_open;
                 got_pad[e]     <= 1'b0;
@@ -1095,7 +1108,6 @@ module mee_front #(
                     entry_valid[e] <= 1'b0;
                 end
 
-                entry_acc[e] <= acc_next[e];
                 if (pad_now[e]) begin
                     got_pad[e] <= 1'b1;
                 end

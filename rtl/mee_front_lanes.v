@@ -75,7 +75,14 @@ module mee_front_lanes #(
         end else if (!beat_stall) begin
             beat_valid_q <= ct_take;
         end
-        if (ct_take) begin
+    end
+
+    // The beat fields load in every cycle with the ready high, so their clock
+    // gate sees one flop and not the port's valid. The ready is low in every
+    // cycle that holds a stalled beat, and the fields are read only with a
+    // valid beat.
+    always @(posedge clk) begin
+        if (ct_ready_q) begin
             beat_tag_q  <= aes_ct_tag;
             beat_data_q <= aes_ct_data;
             beat_last_q <= aes_ct_last;
@@ -174,10 +181,15 @@ module mee_front_lanes #(
 
     assign hjob_ready = job_go ? job_source : 2'b00;
 
-    wire [511:0] job_block = job_source[1] ? hjob_block[1023:512] : hjob_block[511:0];
-    wire [55:0]  job_pad   = job_source[1] ? hjob_pad[111:56]     : hjob_pad[55:0];
-    wire [55:0]  job_mac   = job_source[1] ? hjob_mac[111:56]     : hjob_mac[55:0];
-    wire [5:0]   job_tag   = job_source[1] ? hjob_tag[11:6]       : hjob_tag[5:0];
+    // The operand select is the source choice without the slot and lane
+    // terms, which only decide whether the job is taken at all. It leaves
+    // the requesters' valids two gates from the operand multiplexers.
+    wire         job_high  = hjob_valid[1] & (~hjob_valid[0] | ~hjob_last);
+
+    wire [511:0] job_block = job_high ? hjob_block[1023:512] : hjob_block[511:0];
+    wire [55:0]  job_pad   = job_high ? hjob_pad[111:56]     : hjob_pad[55:0];
+    wire [55:0]  job_mac   = job_high ? hjob_mac[111:56]     : hjob_mac[55:0];
+    wire [5:0]   job_tag   = job_high ? hjob_tag[11:6]       : hjob_tag[5:0];
 
     always @(posedge clk) begin
         if (!run_n) begin
@@ -209,44 +221,25 @@ module mee_front_lanes #(
 
                 if (second_lane[l]) begin
                     high_q[l] <= 1'b1;
-                    for (w = 0; w < 4; w = w + 1) begin
-                        stage[8*l+4+w] <= beat_data_q[64*w +: 64];
-                    end
                 end
 
                 if (beat_lane[l]) begin
                     load_q[l]     <= 1'b1;
                     high_q[l]     <= 1'b0;
                     read_ptr[l]   <= 3'd1;
-                    owner[l]      <= beat_tag_q[3:0];
-                    in_word_q[l]  <= beat_data_q[63:0];
                     in_valid_q[l] <= 1'b1;
                     in_first_q[l] <= 1'b1;
                     in_last_q[l]  <= 1'b0;
                     run_front[l]  <= 1'b1;
-                    run_tag[l]    <= {2'b00, beat_tag_q[3:0]};
-                    run_pad[l]    <= 56'd0;
-                    run_mac[l]    <= 56'd0;
-                    for (w = 1; w < 4; w = w + 1) begin
-                        stage[8*l+w] <= beat_data_q[64*w +: 64];
-                    end
                 end else if (job_lane[l]) begin
                     load_q[l]     <= 1'b1;
                     high_q[l]     <= 1'b1;
                     read_ptr[l]   <= 3'd1;
-                    in_word_q[l]  <= job_block[63:0];
                     in_valid_q[l] <= 1'b1;
                     in_first_q[l] <= 1'b1;
                     in_last_q[l]  <= 1'b0;
                     run_front[l]  <= 1'b0;
-                    run_tag[l]    <= job_tag;
-                    run_pad[l]    <= job_pad;
-                    run_mac[l]    <= job_mac;
-                    for (w = 1; w < 8; w = w + 1) begin
-                        stage[8*l+w] <= job_block[64*w +: 64];
-                    end
                 end else if (step[l]) begin
-                    in_word_q[l]  <= stage[8*l+read_ptr[l]];
                     in_valid_q[l] <= 1'b1;
                     in_first_q[l] <= 1'b0;
                     in_last_q[l]  <= (read_ptr[l] == 3'd7);
@@ -258,6 +251,48 @@ module mee_front_lanes #(
                     in_valid_q[l] <= 1'b0;
                     in_first_q[l] <= 1'b0;
                     in_last_q[l]  <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // Lane operands
+    // The operand registers stay out of the lane reset, which would otherwise
+    // join their clock gate enables. A lane in reset ignores them.
+    always @(posedge clk) begin
+        for (l = 0; l < HASH_LANES; l = l + 1) begin
+            if (beat_lane[l]) begin
+                owner[l]     <= beat_tag_q[3:0];
+                in_word_q[l] <= beat_data_q[63:0];
+                run_tag[l]   <= {2'b00, beat_tag_q[3:0]};
+                run_pad[l]   <= 56'd0;
+                run_mac[l]   <= 56'd0;
+            end else if (job_lane[l]) begin
+                in_word_q[l] <= job_block[63:0];
+                run_tag[l]   <= job_tag;
+                run_pad[l]   <= job_pad;
+                run_mac[l]   <= job_mac;
+            end else if (step[l]) begin
+                in_word_q[l] <= stage[8*l+read_ptr[l]];
+            end
+        end
+    end
+
+    // Stage words
+    // An idle lane's stage words load in every cycle, and a busy lane's upper
+    // words load only with its second beat. Their clock gates then see the
+    // lane's own flops and never the job handshake. The words are read only
+    // while the lane is busy, which every beat or job that is taken makes it.
+    always @(posedge clk) begin
+        for (l = 0; l < HASH_LANES; l = l + 1) begin
+            for (w = 1; w < 4; w = w + 1) begin
+                if (!load_q[l]) begin
+                    stage[8*l+w] <= beat_lane[l] ? beat_data_q[64*w +: 64] : job_block[64*w +: 64];
+                end
+            end
+            for (w = 4; w < 8; w = w + 1) begin
+                if (!load_q[l] || second_lane[l]) begin
+                    stage[8*l+w] <= load_q[l] ? beat_data_q[64*(w-4) +: 64] : job_block[64*w +: 64];
                 end
             end
         end

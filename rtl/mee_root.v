@@ -112,7 +112,9 @@ module mee_root (
     reg          data_read;
     reg  [2:0]   data_op;
     reg  [5:0]   data_row;
-    reg  [5:0]   data_slot;
+    reg  [63:0]  data_select;
+    reg          data_increment;
+    reg  [63:0]  increment_select;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -125,34 +127,71 @@ module mee_root (
         end
     end
 
+    // The slot is decoded a cycle early, because each select bit fans out to
+    // three minor pickers and the minor insert of cycle 4.
+    wire         address_increment = address_valid & (address_op == OP_INCR);
+    wire [63:0]  address_select    = 64'b1 << address_slot;
+
     always @(posedge clk) begin
-        data_op   <= address_op;
-        data_row  <= address_row;
-        data_slot <= address_slot;
+        if (!rst_n) begin
+            data_increment   <= 1'b0;
+            increment_select <= 64'b0;
+        end
+        else begin
+            data_increment   <= address_increment;
+            increment_select <= address_increment ? address_select : 64'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        data_op     <= address_op;
+        data_row    <= address_row;
+        data_select <= address_select;
     end
 
     // ------------------------------------------------------------------------
     // Cycle 4: row forward and increment
     // ------------------------------------------------------------------------
 
-    wire         row_forward   = write_valid & (write_row_address == data_row);
+    // The forward decision is registered at the end of cycle 3, and the minor
+    // is picked from the macro row, the pending block and the write data in
+    // parallel. The write data is steady from cycle 2 of its op, so its minor
+    // is picked a cycle early with the slot of the op in cycle 3.
+    reg          row_forward;
+    reg  [5:0]   bus_minor;
+
+    wire [511:0] macro_row     = {data_high_out, data_low_out};
     wire         forward_bus   = row_forward & write_from_bus;
     wire         forward_block = row_forward & ~write_from_bus;
     wire [511:0] row           = ({512{forward_bus}}   & write_data)
                                | ({512{forward_block}} & block_register)
-                               | ({512{~row_forward}}  & {data_high_out, data_low_out});
+                               | ({512{~row_forward}}  & macro_row);
 
-    wire [63:0]  slot_select = 64'b1 << data_slot;
-    wire         increment   = data_valid & (data_op == OP_INCR);
-    reg  [5:0]   minor;
+    wire [63:0]  slot_select = data_select;
+    wire         increment   = data_increment;
+    reg  [5:0]   macro_minor;
+    reg  [5:0]   block_minor;
+    reg  [5:0]   bus_minor_next;
     reg  [511:0] block_next;
     integer      position;
 
     always @(*) begin
-        minor = 6'b0;
-        for (position = 0; position < 64; position = position + 1)
-            minor = minor | ({6{slot_select[position]}} & row[64 + 6 * position +: 6]);
+        macro_minor    = 6'b0;
+        block_minor    = 6'b0;
+        bus_minor_next = 6'b0;
+        for (position = 0; position < 64; position = position + 1) begin
+            macro_minor    = macro_minor    | ({6{slot_select[position]}}    & macro_row[64 + 6 * position +: 6]);
+            block_minor    = block_minor    | ({6{slot_select[position]}}    & block_register[64 + 6 * position +: 6]);
+            bus_minor_next = bus_minor_next | ({6{address_select[position]}} & write_data[64 + 6 * position +: 6]);
+        end
     end
+
+    always @(posedge clk) begin
+        bus_minor <= bus_minor_next;
+    end
+
+    wire [5:0]   forward_minor = write_from_bus ? bus_minor : block_minor;
+    wire [5:0]   minor         = row_forward ? forward_minor : macro_minor;
 
     // A minor at 63 saturates, which leaves the block unchanged on an overflow.
     wire         overflow    = (minor == 6'd63);
@@ -163,7 +202,7 @@ module mee_root (
     always @(*) begin
         block_next = row;
         for (position = 0; position < 64; position = position + 1) begin
-            if (increment && slot_select[position])
+            if (increment_select[position])
                 block_next[64 + 6 * position +: 6] = minor_next;
         end
     end
@@ -182,11 +221,17 @@ module mee_root (
         block_register <= block_next;
     end
 
+    wire         write_next  = advance | replace;
+
     always @(posedge clk) begin
-        if (!rst_n)
+        if (!rst_n) begin
             write_valid <= 1'b0;
-        else
-            write_valid <= advance | replace;
+            row_forward <= 1'b0;
+        end
+        else begin
+            write_valid <= write_next;
+            row_forward <= write_next & (data_row == address_row);
+        end
     end
 
     always @(posedge clk) begin

@@ -2,35 +2,47 @@
 // mee_test_ctrl.v   Test-mode clear and scan enable interlock
 // ----------------------------------------------------------------------------
 
-module mee_test_ctrl (
-    input      clk,
-    input      rst_n,
-    input      test_mode,
-    input      scan_en,
-    output     test_clear,
-    output     scan_enable_int
+module mee_test_ctrl #(
+    parameter COPIES = 1
+) (
+    input               clk,
+    input               rst_n,
+    input               test_mode,
+    input               scan_en,
+    output [COPIES-1:0] test_clear,
+    output              scan_enable_int
 );
 
     reg clear_seen;
     reg scan_unlock;
 
-    mee_sync u_test_mode_sync (
+    // one output flop per unit
+    wire [COPIES-1:0] mode_copies;
+
+    mee_sync #(
+        .COPIES (COPIES)
+    ) u_test_mode_sync (
         .clk    (clk),
         .rst_n  (rst_n),
         .d      (test_mode),
-        .q      (test_clear)
+        .q      (mode_copies)
     );
 
+    assign test_clear = mode_copies;
+
+    wire clear_everywhere = &mode_copies;
+
     // Scan flops take the synchronous clear only through D, so shifting stays
-    // blocked until the clear has been applied for two cycles. scan_unlock
-    // must stay out of the scan chains, and only the core reset clears it.
+    // blocked until every copy of the clear has been applied for two cycles.
+    // scan_unlock must stay out of the scan chains, and only the core reset
+    // clears it.
     always @(posedge clk) begin
         if (!rst_n) begin
             clear_seen  <= 1'b0;
             scan_unlock <= 1'b0;
         end else begin
-            clear_seen  <= test_clear;
-            scan_unlock <= scan_unlock | (test_clear & clear_seen);
+            clear_seen  <= clear_everywhere;
+            scan_unlock <= scan_unlock | (clear_everywhere & clear_seen);
         end
     end
 

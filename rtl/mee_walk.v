@@ -410,9 +410,10 @@ module mee_walk (
       preq_data  <= 110'd0;
       preq_tag   <= 6'd0;
     end else if (preq_free) begin
+      // slot 0 first, as in the take, with no valid in the data select
       preq_valid <= |pad_take;
-      preq_data  <= pad_take[1] ? slot_pad_request[219:110] : slot_pad_request[109:0];
-      preq_tag   <= pad_take[1] ? slot_pad_tag[11:6]        : slot_pad_tag[5:0];
+      preq_data  <= slot_want_pad[0] ? slot_pad_request[109:0] : slot_pad_request[219:110];
+      preq_tag   <= slot_want_pad[0] ? slot_pad_tag[5:0]       : slot_pad_tag[11:6];
     end
   end
 

@@ -456,17 +456,59 @@ module mee_wb (
 
   // test_clear resets the flags and the pads but not the block data, which
   // is public in DRAM anyway.
-  wire load_victim = victim_arrives;
-  wire load_l1     = (md_rd_valid & ((md_rd_tag == 6'd49) | (md_rd_tag == TAG_MACS)))
-                   | (state == S_CHAIN_LOCAL & parent_level == 2'd1 & ~parent_saturated)
-                   | (state == S_OVF_FINISH & overflow_in_chain & overflow_level == 2'd1);
-  wire load_l2     = (md_rd_valid & (md_rd_tag == 6'd50))
-                   | (state == S_CHAIN_LOCAL & parent_level == 2'd2 & ~parent_saturated)
-                   | (state == S_OVF_FINISH & overflow_in_chain & overflow_level == 2'd2);
-  wire load_child  = (md_rd_valid & (md_rd_tag == TAG_CHILD))
-                   | (ct_valid & ((ct_tag == TAG_OLD) | (ct_tag == TAG_NEW)));
-  wire load_locked = (state == S_WAIT_XB & xb_rsp_valid & return_state == S_OVF_LOOKUP_DONE)
-                   | (state == S_OVF_DRAIN & overflow_in_chain);
+  // The victim register loads in every cycle while it holds no victim, so
+  // its clock gate sees one flop and not the crossbar's response. A victim
+  // never arrives while one is held, because the walker has one FILL in
+  // flight at most and issues it only with the register free.
+  wire load_victim = ~victim_valid;
+
+  // In-place updates of the chain buffers
+  // Each update is flagged in a register from the state before it, so the
+  // buffers' clock gates see no state decode. S_CHAIN_LOCAL follows only
+  // S_CHAIN_INCR with the parent in the chain, and S_OVF_FINISH only the
+  // last child, and neither step changes the levels or flags used here.
+  reg [2:1] local_update;
+  reg [2:1] finish_update;
+
+  wire local_next  = (state == S_CHAIN_INCR) & parent_in_chain & (parent_minor != 6'd63);
+  wire finish_next = (state == S_OVF_CHILD_NEXT) & (child == 6'd63) & overflow_in_chain;
+
+  always @(posedge clk) begin
+    if (!rst_n || test_clear) begin
+      local_update  <= 2'b00;
+      finish_update <= 2'b00;
+    end else begin
+      local_update  <= {local_next  & (parent_level == 2'd2),   local_next  & (parent_level == 2'd1)};
+      finish_update <= {finish_next & (overflow_level == 2'd2), finish_next & (overflow_level == 2'd1)};
+    end
+  end
+
+  wire read_l1     = md_rd_valid & ((md_rd_tag == 6'd49) | (md_rd_tag == TAG_MACS));
+  wire read_l2     = md_rd_valid & (md_rd_tag == 6'd50);
+  wire read_child  = md_rd_valid & (md_rd_tag == TAG_CHILD);
+  wire ct_child    = ct_valid & ((ct_tag == TAG_OLD) | (ct_tag == TAG_NEW));
+  wire load_l1     = read_l1 | local_update[1] | finish_update[1];
+  wire load_l2     = read_l2 | local_update[2] | finish_update[2];
+  wire load_child  = read_child | ct_child;
+
+  // The locked block's windows are registered a cycle late, so its clock gate
+  // sees two flops and the response valid, never the state decode. A lookup's
+  // response comes at least six cycles after the request, and the ancestor
+  // blocks do not change while the drain lasts, which is at least two cycles.
+  reg locked_lookup_window;
+  reg locked_drain_window;
+
+  always @(posedge clk) begin
+    if (!rst_n || test_clear) begin
+      locked_lookup_window <= 1'b0;
+      locked_drain_window  <= 1'b0;
+    end else begin
+      locked_lookup_window <= (state == S_WAIT_XB) & (return_state == S_OVF_LOOKUP_DONE);
+      locked_drain_window  <= (state == S_OVF_DRAIN) & overflow_in_chain;
+    end
+  end
+
+  wire load_locked = (locked_lookup_window & xb_rsp_valid) | locked_drain_window;
 
   wire victim_clock;
   wire l1_clock;
@@ -484,27 +526,31 @@ module mee_wb (
     victim_data <= xb_rsp_block;
   end
 
+  // The data of each buffer is picked by its registered flags, and the
+  // read's tag decode drives only the clock gate. A read never returns in
+  // the cycle of an update or a ciphertext beat, because the sequencer
+  // awaits every read before it takes either step.
   always @(posedge l1_clock) begin
-    if (md_rd_valid && (md_rd_tag == 6'd49 || md_rd_tag == TAG_MACS))
-      ancestor_l1 <= md_rd_data;
-    else if (state == S_CHAIN_LOCAL)
+    if (local_update[1])
       ancestor_l1 <= minor_replace(ancestor_l1, parent_slot, parent_minor_next);
-    else
+    else if (finish_update[1])
       ancestor_l1 <= {ancestor_l1[511:448], 384'd0, locked_major_new};
+    else
+      ancestor_l1 <= md_rd_data;
   end
 
   always @(posedge l2_clock) begin
-    if (md_rd_valid && md_rd_tag == 6'd50)
-      ancestor_l2 <= md_rd_data;
-    else if (state == S_CHAIN_LOCAL)
+    if (local_update[2])
       ancestor_l2 <= minor_replace(ancestor_l2, parent_slot, parent_minor_next);
-    else
+    else if (finish_update[2])
       ancestor_l2 <= {ancestor_l2[511:448], 384'd0, locked_major_new};
+    else
+      ancestor_l2 <= md_rd_data;
   end
 
   // ciphertext beat 0 is line bits 255:0
   always @(posedge child_clock) begin
-    if (md_rd_valid && md_rd_tag == TAG_CHILD)
+    if (!ct_child)
       child_data <= md_rd_data;
     else if (ct_last)
       child_data[511:256] <= ct_data;
@@ -513,7 +559,7 @@ module mee_wb (
   end
 
   always @(posedge locked_clock) begin
-    if (state == S_OVF_DRAIN)
+    if (locked_drain_window)
       locked_counters <= (overflow_level == 2'd1) ? ancestor_l1[447:0] : ancestor_l2[447:0];
     else
       locked_counters <= xb_rsp_block[447:0];

@@ -147,12 +147,16 @@ module mee_xbar (
     // Write-data register
     // ------------------------------------------------------------------------
 
+    // The register loads the granted data in every cycle with no block in
+    // flight, so its clock gate sees only the busy flops and never the grant.
+    // A block is last read in cycle 5 of its op, the first cycle without a
+    // block in flight, and a load there lands only at the end of that cycle.
     reg  [511:0] write_block;
     wire         write_block_clock;
 
     mee_clock_gate u_write_gate (
         .clk         (clk),
-        .enable      (grant_carries_block),
+        .enable      (~|block_busy),
         .test_enable (scan_enable),
         .gated_clk   (write_block_clock)
     );

@@ -75,7 +75,7 @@ module skikda_mee #(
     // and one for the metadata port's valid and ready gates alone
     wire [8:0] core_rst_n;
     wire       fabric_rst_n;
-    wire       test_clear;
+    wire [6:0] test_clear;
     wire       scan_enable_int;
 
     mee_reset_sync #(
@@ -92,7 +92,11 @@ module skikda_mee #(
         .rst_n_out  (fabric_rst_n)
     );
 
-    mee_test_ctrl u_test (
+    // one test clear copy per unit: csr, xbar, lanes, front, walk, wb, and
+    // the interlock's own
+    mee_test_ctrl #(
+        .COPIES           (7)
+    ) u_test (
         .clk              (clk),
         .rst_n            (core_rst_n[0]),
         .test_mode        (test_mode),
@@ -132,7 +136,7 @@ module skikda_mee #(
         .hrst_n         (fabric_rst_n),
         .clk            (clk),
         .rst_n          (core_rst_n[1]),
-        .test_clear     (test_clear),
+        .test_clear     (test_clear[0]),
         .hsel           (ahb_hsel),
         .haddr          (ahb_haddr),
         .htrans         (ahb_htrans),
@@ -188,7 +192,7 @@ module skikda_mee #(
         .clk           (clk),
         .rst_n         (core_rst_n[2]),
         .scan_enable   (scan_enable_int),
-        .test_clear    (test_clear),
+        .test_clear    (test_clear[1]),
         .inval_all     (inval_all),
         .req_valid     (xb_req_valid),
         .req_gnt       (xb_req_gnt),
@@ -220,11 +224,14 @@ module skikda_mee #(
     wire [17:0]   mdc_cmd_tag;
     wire [1535:0] mdc_cmd_wdata;
     wire [191:0]  mdc_cmd_wstrb;
-    wire          mdc_rd_valid;
-    wire [5:0]    mdc_rd_tag;
+    // line strobe copies: front, walk, wb
+    wire [2:0]    mdc_rd_valid;
+    wire [17:0]   mdc_rd_tag;
     wire [511:0]  mdc_rd_data;
 
-    mee_md u_md (
+    mee_md #(
+        .LINE_COPIES      (3)
+    ) u_md (
         .clk              (clk),
         .rst_n            (core_rst_n[3]),
         .port_rst_n       (core_rst_n[8]),
@@ -333,7 +340,7 @@ module skikda_mee #(
             mee_lane u_lane (
                 .clk         (clk),
                 .rst_n       (core_rst_n[4]),
-                .test_clear  (test_clear),
+                .test_clear  (test_clear[2]),
                 .scan_enable (scan_enable_int),
                 .key         (key),
                 .in_valid    (lane_in_valid[lane]),
@@ -360,7 +367,7 @@ module skikda_mee #(
     ) u_front (
         .clk              (clk),
         .rst_n            (core_rst_n[5]),
-        .test_clear       (test_clear),
+        .test_clear       (test_clear[3]),
         .key_loaded       (key_loaded),
         .tree_ready       (tree_ready),
         .region_base      (region_base),
@@ -464,8 +471,8 @@ module skikda_mee #(
         .md_cmd_tag       (mdc_cmd_tag[5:0]),
         .md_cmd_wdata     (mdc_cmd_wdata[511:0]),
         .md_cmd_wstrb     (mdc_cmd_wstrb[63:0]),
-        .md_rd_valid      (mdc_rd_valid),
-        .md_rd_tag        (mdc_rd_tag),
+        .md_rd_valid      (mdc_rd_valid[0]),
+        .md_rd_tag        (mdc_rd_tag[5:0]),
         .md_rd_data       (mdc_rd_data),
 
         .ev_pass          (ev_pass),
@@ -481,7 +488,7 @@ module skikda_mee #(
         .clk            (clk),
         .rst_n          (core_rst_n[6]),
         .scan_enable    (scan_enable_int),
-        .test_clear     (test_clear),
+        .test_clear     (test_clear[4]),
         .key_loaded     (key_loaded),
         .md_base        (md_base),
 
@@ -513,8 +520,8 @@ module skikda_mee #(
         .md_cmd_tag     (mdc_cmd_tag[11:6]),
         .md_cmd_wdata   (mdc_cmd_wdata[1023:512]),
         .md_cmd_wstrb   (mdc_cmd_wstrb[127:64]),
-        .md_rd_valid    (mdc_rd_valid),
-        .md_rd_tag      (mdc_rd_tag),
+        .md_rd_valid    (mdc_rd_valid[1]),
+        .md_rd_tag      (mdc_rd_tag[11:6]),
         .md_rd_data     (mdc_rd_data),
 
         .preq_valid     (xpreq_valid[0]),
@@ -560,7 +567,7 @@ module skikda_mee #(
         .clk              (clk),
         .rst_n            (core_rst_n[7]),
         .scan_enable      (scan_enable_int),
-        .test_clear       (test_clear),
+        .test_clear       (test_clear[5]),
         .key_loaded       (key_loaded),
         .region_base      (region_base),
         .md_base          (md_base),
@@ -611,8 +618,8 @@ module skikda_mee #(
         .md_cmd_tag       (mdc_cmd_tag[17:12]),
         .md_cmd_wdata     (mdc_cmd_wdata[1535:1024]),
         .md_cmd_wstrb     (mdc_cmd_wstrb[191:128]),
-        .md_rd_valid      (mdc_rd_valid),
-        .md_rd_tag        (mdc_rd_tag),
+        .md_rd_valid      (mdc_rd_valid[2]),
+        .md_rd_tag        (mdc_rd_tag[17:12]),
         .md_rd_data       (mdc_rd_data),
 
         .preq_valid       (xpreq_valid[1]),

@@ -1019,6 +1019,35 @@ module skikda_mee_tb;
             issue_read(line_address(line_of(page, 6'd4)));
         end
         finish_group("reads around a write");
+
+        // A read of one slot waits behind a write to another slot of the same pending MAC line.
+        // Each round is 17 requests long, so over 16 rounds the pair takes every queue position.
+        set_dram(150, 250, 1, 0);
+        start_group();
+        /*verilator unroll_disable*/
+        for (int round = 0; round < 16; round++) begin
+            logic [23:0] page;
+            page = 24'h06_2000 + 24'(round * 3);
+            /*verilator unroll_disable*/
+            for (int slot = 8; slot < 17; slot++)
+                board.preload_line(line_of(page, 6'(slot)), 6'(slot + round));
+            /*verilator unroll_disable*/
+            for (int slot = 40; slot < 48; slot++)
+                board.preload_line(line_of(page, 6'(slot)), 6'(slot % 9));
+            board.preload_path(page);
+            issue_read(line_address(line_of(page, 6'd40)));
+            wait_quiet(QUIET_CYCLES, 20000);
+            issue_write(line_address(line_of(page, 6'd8)));
+            /*verilator unroll_disable*/
+            for (int slot = 41; slot < 48; slot++)
+                issue_read(line_address(line_of(page, 6'(slot))));
+            issue_read(line_address(line_of(page, 6'd9)));
+            /*verilator unroll_disable*/
+            for (int slot = 10; slot < 17; slot++)
+                issue_read(line_address(line_of(page, 6'(slot))));
+            wait_quiet(QUIET_CYCLES, 20000);
+        end
+        finish_group("partly written MAC line at every queue position");
         set_dram(20, 20, 0, 0);
     endtask
 
@@ -1167,6 +1196,63 @@ module skikda_mee_tb;
                 issue_read(line_address(line_of(24'h0, 6'(slot))));
         finish_group("leaf 0 after the root overflow");
         check_counter(CSR_CHILD_FAILS, 32'h0, "root CHILD_FAIL_COUNT");
+
+        // A clean leaf in bank 3 overflows while another page holds the sequencer. A leaf fill
+        // into its set, with the parents already cached, waits for the release and can evict the
+        // leaf before its lock. The overflow leaves the block unchanged, so it is never written.
+        /*verilator unroll_disable*/
+        for (int round = 0; round < 2; round++) begin
+            logic [23:0] clean;
+            logic [23:0] recent;
+            logic [23:0] incoming;
+            logic [23:0] busy;
+            int          reads_before;
+            clean    = 24'h0D_0143 + 24'(round << 12);
+            recent   = set_neighbour(clean, 1);
+            incoming = set_neighbour(clean, 2);
+            busy     = 24'h0E_0201 + 24'(round << 12);
+            csr_read(CSR_OVERFLOWS, overflows);
+            /*verilator unroll_disable*/
+            for (int slot = 0; slot < 4; slot++) begin
+                board.preload_line(line_of(clean, 6'(slot)), 6'(slot + 9));
+                board.preload_line(line_of(busy, 6'(slot)), slot == 0 ? 6'd63 : 6'(slot));
+            end
+            board.preload_line(line_of(clean, 6'd5), 6'd63);
+            board.preload_line(line_of(recent, 6'd0), 6'd4);
+            board.preload_line(line_of(incoming, 6'd0), 6'd8);
+            board.preload_line(line_of(incoming + 24'd1, 6'd0), 6'd2);
+            board.preload_path(clean);
+            board.preload_path(recent);
+            board.preload_path(incoming);
+            board.preload_path(incoming + 24'd1);
+            board.preload_path(busy);
+            start_group();
+            issue_read(line_address(line_of(clean, 6'd0)));
+            issue_read(line_address(line_of(busy, 6'd1)));
+            issue_read(line_address(line_of(incoming + 24'd1, 6'd0)));
+            wait_quiet(QUIET_CYCLES, 20000);
+            issue_read(line_address(line_of(recent, 6'd0)));
+            wait_quiet(QUIET_CYCLES, 20000);
+            reads_before = board.block_reads(0, clean);
+            issue_write(line_address(line_of(busy, 6'd0)));
+            repeat (100) @(posedge clk);
+            issue_write(line_address(line_of(clean, 6'd5)));
+            repeat (20) @(posedge clk);
+            issue_read(line_address(line_of(recent, 6'd0)));
+            repeat (20 + 200 * round) @(posedge clk);
+            issue_read(line_address(line_of(incoming, 6'd0)));
+            finish_group($sformatf("overflow of a clean leaf in bank 3, round %0d", round));
+            $display("NOTE clean leaf %h read %0d more times", clean, board.block_reads(0, clean) - reads_before);
+            board.expect_true(board.writes_of(block_address(METADATA, 0, clean)) == 0, "clean leaf not written",
+                              $sformatf("leaf %h written back %0d times", clean,
+                              board.writes_of(block_address(METADATA, 0, clean))));
+            check_counter(CSR_OVERFLOWS, overflows + 32'd2, "clean leaf OVERFLOW_COUNT");
+            start_group();
+            /*verilator unroll_disable*/
+            for (int slot = 0; slot < 6; slot++)
+                issue_read(line_address(line_of(clean, 6'(slot))));
+            finish_group("clean leaf after its overflow");
+        end
     endtask
 
     // ------------------------------------------------------------------------
@@ -2010,18 +2096,21 @@ module skikda_mee_tb;
         join
         recover_after_core_reset("both resets in a transfer");
 
-        // test mode clears the key and holds the request port
+        // test mode clears the key and holds the request port, also while scan_en shifts
         begin
             int accepted_before;
             test_mode = 1;
             repeat (10) @(posedge clk);
             accepted_before = u_sched.accepted_count;
             issue_unchecked(line_address(30'h5), 0);
+            scan_toggle = 1;
             repeat (40) @(posedge clk);
             csr_read(CSR_STATUS, value);
             board.expect_true(value[0] == 1'b0 && u_sched.accepted_count == accepted_before, "test mode",
                               $sformatf("STATUS %h, %0d requests accepted", value,
                               u_sched.accepted_count - accepted_before));
+            scan_toggle = 0;
+            repeat (2) @(posedge clk);
             test_mode = 0;
             core_reset_pulse(CORE_RESET_MIN);
             recover_after_core_reset("after test mode");
