@@ -63,10 +63,14 @@ Known weaknesses, found by tests, probes or reading, and not yet mended:
   flight at a time.
 - The test-mode clear leaves the data of the walk-slot buffers in place and clears their valid
   state; the data is counter and MAC data that DRAM holds in the clear.
-- Mutants 26 (bank 3 ignoring an overflow in its row update) and 29 (the sequencer's victim
-  release taken for any source) survive, as do control mutants 101, 108 and 110 (the drain
-  flag with the lock held valid, initialization ignoring a fill in flight, and a walk result
-  with the top level taken as unknown). None has a test yet.
+- Mutants 2, 14 and 27 of the all-module draw survive, as do control mutants 94, 100, 107 and
+  109. Mutant 2 (root store minor select of slot 33) acts only on root-store increments granted
+  in back-to-back cycles, which the sequencer never issues, since it waits for each response.
+  Mutant 27 (victim release for any source) needs a new victim during a write-back chain, and
+  no fill takes place during a chain. Mutant 14 (one test-clear copy missing from the scan
+  interlock) keeps the internal scan enable low, which only a netlist scan shift shows. A
+  probe build with each mutant switched on gave the same checksum of every output port on
+  every edge in all 12 bench runs. The control mutants have no test yet.
 - Word 0 of each lane's staging array in `mee_front_lanes` is never written, because that word
   goes straight to the lane, and is selected only by a read pointer value that never occurs.
   Yosys warns that it has no driver, and synthesis ties it to zero; the array should drop it.
