@@ -45,8 +45,13 @@ opt -purge
 splitnets
 yosys rename -wire -suffix _reg t:*DFF*
 
-# Clock gates for shared enables. The test enable is tied low here and
-# joined to the internal scan enable when the scan flops go in.
+# Clock gates for shared enables, on flops of the root clocks only. A flop
+# behind one of the RTL's own gates keeps its enable as a multiplexer,
+# because a second gate level is not balanced by the tree builder and left
+# its flops 85 ps early at FF. The test enable is tied low here and joined
+# to the internal scan enable when the scan flops go in.
+select -set rooted w:clk w:hclk %u {%co1:+[C]} {t:$_*DFF*} %i
+dffunmap -ce-only {t:$_*DFF*} @rooted %d
 clockgate -pos $clock_gate ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min
 
 # Flip-flops
@@ -60,7 +65,16 @@ set handle [open $constraint_file w]
 puts $handle "set_driving_cell $synth_driver"
 puts $handle "set_load $synth_load_ff"
 close $handle
-abc -script $abc_script {*}$lib_args {*}$dont_use_args \
+# The flow's speed script without its buffering pass. Placement removes
+# synthesis buffers anyway, and they counted against the cell bar.
+set script_file $out_dir/abc.script
+set handle [open $abc_script]
+set lines [lsearch -all -inline -not -regexp [split [read $handle] \n] {^buffer}]
+close $handle
+set handle [open $script_file w]
+puts $handle [join $lines \n]
+close $handle
+abc -script $script_file {*}$lib_args {*}$dont_use_args \
     -constr $constraint_file -D $synth_period_ps
 
 # Netlist clean-up
