@@ -18,7 +18,7 @@ RTL         := $(sort $(wildcard rtl/*.v))
 SDC         := sdc/$(DESIGN)_func.sdc sdc/$(DESIGN)_shift.sdc
 KIT_LIBS    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-.PHONY: all synth floorplan place cts groute route final views signoff model bench ci clean libs check-placed
+.PHONY: all synth floorplan place cts groute route eco final views signoff model bench ci clean libs check-placed
 .DELETE_ON_ERROR:
 
 all: final
@@ -32,7 +32,8 @@ place_inputs     := $(BUILD)/floorplan/$(DESIGN).odb flow/setup.tcl flow/scan.tc
 cts_inputs       := $(BUILD)/place/$(DESIGN).odb flow/setup.tcl flow/cts.tcl $(SDC)
 groute_inputs    := $(BUILD)/cts/$(DESIGN).odb flow/setup.tcl flow/global_route.tcl $(SDC)
 route_inputs     := $(BUILD)/groute/$(DESIGN).odb flow/setup.tcl flow/route.tcl $(SDC)
-final_inputs     := $(BUILD)/route/$(DESIGN).odb flow/setup.tcl flow/finish.tcl $(SDC)
+eco_inputs       := $(BUILD)/route/$(DESIGN).odb flow/setup.tcl flow/eco.tcl $(SDC)
+final_inputs     := $(BUILD)/eco/$(DESIGN).odb flow/setup.tcl flow/finish.tcl $(SDC)
 
 $(BUILD)/%/inputs.sha256: FORCE
 	@mkdir -p $(@D)
@@ -44,7 +45,8 @@ $(BUILD)/place/inputs.sha256:     $(BUILD)/floorplan/$(DESIGN).odb
 $(BUILD)/cts/inputs.sha256:       $(BUILD)/place/$(DESIGN).odb
 $(BUILD)/groute/inputs.sha256:    $(BUILD)/cts/$(DESIGN).odb
 $(BUILD)/route/inputs.sha256:     $(BUILD)/groute/$(DESIGN).odb
-$(BUILD)/final/inputs.sha256:     $(BUILD)/route/$(DESIGN).odb
+$(BUILD)/eco/inputs.sha256:       $(BUILD)/route/$(DESIGN).odb
+$(BUILD)/final/inputs.sha256:     $(BUILD)/eco/$(DESIGN).odb
 
 FORCE:
 
@@ -69,6 +71,7 @@ place:     $(BUILD)/place/$(DESIGN).odb
 cts:       $(BUILD)/cts/$(DESIGN).odb
 groute:    $(BUILD)/groute/$(DESIGN).odb
 route:     $(BUILD)/route/$(DESIGN).odb
+eco:       $(BUILD)/eco/$(DESIGN).odb
 final:     $(BUILD)/final/$(DESIGN).odb
 
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha256 | libs
@@ -88,6 +91,9 @@ $(BUILD)/groute/$(DESIGN).odb: $(BUILD)/groute/inputs.sha256
 
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
 	$(OPENROAD) -log $(BUILD)/route/route.log flow/route.tcl
+
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256
+	$(OPENROAD) -log $(BUILD)/eco/eco.log flow/eco.tcl
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha256
 	$(OPENROAD) -log $(BUILD)/final/final.log flow/finish.tcl
@@ -132,4 +138,4 @@ ci: place check-placed
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts \
-	    $(BUILD)/groute $(BUILD)/route $(BUILD)/final $(BUILD)/signoff
+	    $(BUILD)/groute $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/signoff

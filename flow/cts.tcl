@@ -246,6 +246,11 @@ repair_design
 if {$cts_setup_repair} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_tns_share -verbose
 }
+
+# The kit's delay cells carry xp in their names and so fall under the
+# general exclusion. Hold repair may use them, since a scan input took
+# about two plain buffers where one delay cell serves.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing -hold  -hold_margin  $hold_margin -allow_setup_violations -verbose
 detailed_placement
 global_connect

@@ -4,7 +4,7 @@
 
 source flow/setup.tcl
 
-set in_dir  $build_dir/route
+set in_dir  $build_dir/eco
 set out_dir [stage_dir final]
 set_thread_count $thread_count
 
@@ -16,8 +16,13 @@ foreach lib [concat [kit_libs SS] $macro_libs] {
 read_db $in_dir/$design_name.odb
 
 # ---------------------------------------------------------------- fill
-# Fill only, no decap: a decap cell dropped between routed wires can break
-# their spacing.
+# Fill only, no decap, because a decap cell dropped between routed wires can
+# break their spacing. Each threshold flavour is filled with its own cells,
+# since the filler placer keeps the implants apart.
+set fill_cells {}
+foreach tag $vt_tags {
+    lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

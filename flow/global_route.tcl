@@ -20,14 +20,18 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock
 set_dont_use $dont_use
 
 # ---------------------------------------------------------------- track budgets
-# M4 keeps a quarter of its tracks for the cells below the corridors, and
-# the reserved M7 tracks are obstructions already.
+# M4 keeps a quarter of its tracks for the cells below the corridors. The
+# grid's straps and the reserved M7 tracks are obstructions already, so M5
+# and M6 keep only a tenth back. The first global route with a quarter on M6
+# left fewer tracks over a macro row than its write data and read returns.
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
 # ---------------------------------------------------------------- global route
-global_route -congestion_iterations 100 \
+# An extra iteration takes about two minutes here. The stage keeps a
+# database with any overflow left, which the congestion report lists.
+global_route -congestion_iterations 30 -allow_congestion \
     -congestion_report_file $out_dir/congestion.rpt -verbose
 write_db $out_dir/$design_name.first.odb
 
@@ -42,6 +46,11 @@ repair_design
 if {$groute_setup_repair} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_tns_share -verbose
 }
+
+# The kit's delay cells carry xp in their names and so fall under the
+# general exclusion. Hold repair may use them, since a scan input took
+# about two plain buffers where one delay cell serves.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing -hold  -hold_margin  $hold_margin -allow_setup_violations -verbose
 detailed_placement
 global_connect

@@ -128,14 +128,14 @@ set setup_margin           0
 set setup_tns_share        10
 set hold_margin            2
 
-set cts_setup_repair       [env_or CTS_SETUP_REPAIR 0]
+set cts_setup_repair       [env_or CTS_SETUP_REPAIR 1]
 set groute_setup_repair    [env_or GROUTE_SETUP_REPAIR 1]
 
 # ---------------------------------------------------------------- routing
 set min_signal_layer  M2
 set max_signal_layer  M7
 set min_clock_layer   M4
-set route_adjustments {M2 0.45 M3 0.30 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set route_adjustments {M2 0.45 M3 0.30 M4 0.25 M5 0.10 M6 0.10 M7 0.25}
 set route_end_iteration 64
 set reserved_layer    M7
 set reserved_every    3

@@ -16,3 +16,6 @@ cts-4,place-3 netlist (153717c); macro clock drivers; after hold repair,cts,-267
 cts-5,place-3 netlist (153717c); scan enable buffered; after hold repair,cts,-260.0,-171958.8,-35.9,,,41943
 groute-1,cts-5 database (153717c); 5 extra iterations with congestion allowed; 100-iteration run stopped at iteration 7,groute,,,,32312,,
 groute-2,cts-5 database (153717c); M4 adjustment 0.25; 5 extra iterations with congestion allowed,groute,,,,11568,,
+synth-7,commit f9a1cfe; 2 lanes; one clock-gate level; no ABC buffering; 140830 cells,synth,,,,,,37577
+place-5,netlist of commit f9a1cfe; ideal clocks; no timing repair at placement,place,-115.6,-4314.4,13.1,,,39423
+cts-6,place-5 database; setup repair then hold repair (7332 delay cells and buffers),cts,-84.9,-24194.5,1.6,,,41859
