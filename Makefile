@@ -7,7 +7,11 @@ BUILD       ?= build
 HASH_LANES  ?= 2
 FLOW_HOME   ?= /opt/orfs/flow
 LIB_DIR     ?= build/lib
-export BUILD HASH_LANES FLOW_HOME LIB_DIR
+
+# The final stage takes the routed database, or with FINAL_FROM=eco the one
+# that the timing ECO has repaired.
+FINAL_FROM  ?= route
+export BUILD HASH_LANES FLOW_HOME LIB_DIR FINAL_FROM
 
 YOSYS       ?= yosys
 OPENROAD    ?= openroad -no_init -exit
@@ -33,7 +37,7 @@ cts_inputs       := $(BUILD)/place/$(DESIGN).odb flow/setup.tcl flow/cts.tcl $(S
 groute_inputs    := $(BUILD)/cts/$(DESIGN).odb flow/setup.tcl flow/global_route.tcl $(SDC)
 route_inputs     := $(BUILD)/groute/$(DESIGN).odb flow/setup.tcl flow/route.tcl $(SDC)
 eco_inputs       := $(BUILD)/route/$(DESIGN).odb flow/setup.tcl flow/eco.tcl $(SDC)
-final_inputs     := $(BUILD)/eco/$(DESIGN).odb flow/setup.tcl flow/finish.tcl $(SDC)
+final_inputs     := $(BUILD)/$(FINAL_FROM)/$(DESIGN).odb flow/setup.tcl flow/finish.tcl $(SDC)
 
 $(BUILD)/%/inputs.sha256: FORCE
 	@mkdir -p $(@D)
@@ -46,7 +50,7 @@ $(BUILD)/cts/inputs.sha256:       $(BUILD)/place/$(DESIGN).odb
 $(BUILD)/groute/inputs.sha256:    $(BUILD)/cts/$(DESIGN).odb
 $(BUILD)/route/inputs.sha256:     $(BUILD)/groute/$(DESIGN).odb
 $(BUILD)/eco/inputs.sha256:       $(BUILD)/route/$(DESIGN).odb
-$(BUILD)/final/inputs.sha256:     $(BUILD)/eco/$(DESIGN).odb
+$(BUILD)/final/inputs.sha256:     $(BUILD)/$(FINAL_FROM)/$(DESIGN).odb
 
 FORCE:
 

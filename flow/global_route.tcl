@@ -29,32 +29,14 @@ foreach {layer adjustment} $route_adjustments {
 }
 
 # ---------------------------------------------------------------- global route
-# An extra iteration takes about two minutes here. The stage keeps a
-# database with any overflow left, which the congestion report lists.
-global_route -congestion_iterations 30 -allow_congestion \
+# An extra iteration takes about three minutes here, and ten of them left
+# 565 overflow on the placed database. The stage keeps a database with any
+# overflow left, which the congestion report lists.
+global_route -congestion_iterations 12 -allow_congestion \
     -congestion_report_file $out_dir/congestion.rpt -verbose
-write_db $out_dir/$design_name.first.odb
 
-# ---------------------------------------------------------------- repair on routed estimates
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1 >  $out_dir/before_repair.rpt
-report_tns -digits 1                         >> $out_dir/before_repair.rpt
-report_worst_slack -min -digits 1 >> $out_dir/before_repair.rpt
-
-global_route -start_incremental
-repair_design
-if {$groute_setup_repair} {
-    repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_tns_share -verbose
-}
-
-# The kit's delay cells carry xp in their names and so fall under the
-# general exclusion. Hold repair may use them, since a scan input took
-# about two plain buffers where one delay cell serves.
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-repair_timing -hold  -hold_margin  $hold_margin -allow_setup_violations -verbose
-detailed_placement
-global_connect
-global_route -end_incremental -congestion_report_file $out_dir/congestion_final.rpt
+# Repair on global-route parasitics is left to the ECO stage, because here
+# repair_design had not finished its first iteration after 17 minutes.
 
 # ASAP7's technology LEF has no antenna rules, so this finds nothing there
 repair_antennas

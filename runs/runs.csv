@@ -19,3 +19,4 @@ groute-2,cts-5 database (153717c); M4 adjustment 0.25; 5 extra iterations with c
 synth-7,commit f9a1cfe; 2 lanes; one clock-gate level; no ABC buffering; 140830 cells,synth,,,,,,37577
 place-5,netlist of commit f9a1cfe; ideal clocks; no timing repair at placement,place,-115.6,-4314.4,13.1,,,39423
 cts-6,place-5 database; setup repair then hold repair (7332 delay cells and buffers),cts,-84.9,-24194.5,1.6,,,41859
+groute-3,cts-6 database; M5 and M6 at 0.10; 12 extra iterations; no repair (stopped; left to the ECO stage),groute,-479.3,,,1018,,
