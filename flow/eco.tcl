@@ -91,8 +91,6 @@ global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
 
 # ---------------------------------------------------------------- detailed route
 detailed_route \
-    -bottom_routing_layer $min_signal_layer \
-    -top_routing_layer    $max_signal_layer \
     -droute_end_iter      $route_end_iteration \
     -output_drc           $out_dir/drc.rpt \
     -verbose              1

@@ -20,8 +20,6 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock
 
 # ---------------------------------------------------------------- detailed route
 detailed_route \
-    -bottom_routing_layer $min_signal_layer \
-    -top_routing_layer    $max_signal_layer \
     -droute_end_iter      $route_end_iteration \
     -output_drc           $out_dir/drc.rpt \
     -verbose              1
