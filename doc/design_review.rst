@@ -129,7 +129,8 @@ from the second. The findings are given in the following table, with the bench r
        the setup slack of those paths pays for.
      - clock tree runs cts-3 to cts-5 (`runs/cts-first.rst`). Tied straight to tree nets, the
        macro pins missed hold by 110 to 140 ps at FF. With a driver at each pin the taps lie
-       within 6 ps of the target.
+       within 6 ps of the target. In run cts-6 (`runs/full-pass.rst`) the taps lay between
+       348.5 and 363.8 ps against a target of 357.0 ps.
    * - R17
      - Scan flops and four multipliers make about 10,500 um2 of cells, so the first outline
        would start above 56% utilization.
@@ -144,7 +145,9 @@ from the second. The findings are given in the following table, with the bench r
      - The tag macro stands at the far end, every read-output end faces the band, and the
        write data leaves over the macros. Each channel's budget is written down.
      - global route groute-1 (`runs/groute-first.rst`). The east banks' column overflows on
-       M4 and M6, so this finding is open again.
+       M4 and M6, so this finding is open again. In run groute-3 (`runs/full-pass.rst`) 838 of
+       the 1,018 overflow lie in that column, in the band, because the east banks' logic is
+       placed about 50 um west of its mouth. Still open.
    * - R19
      - The west banks' returns and write data, about 1,500 wires, cross the lanes through the
        lanes' own XOR wiring.
@@ -152,7 +155,7 @@ from the second. The findings are given in the following table, with the bench r
      - Corridors along the band's north and south edges, partly on M6 over the macro rows, with
        the lanes at low density in the middle rows.
      - global route groute-1 (`runs/groute-first.rst`). The corridors over the lanes carry
-       almost none of the overflow.
+       almost none of the overflow, nor in run groute-3 (`runs/full-pass.rst`).
    * - R20
      - The lookup figure came from one run, and a five-cycle lookup would pass a maximum of six
        although the walker needs exactly six.

@@ -619,9 +619,25 @@ The first synthesis at two lanes gives about 18,900 um2 of standard cells, nearl
 four-lane estimate. With about 200 um2 of taps, the outline that the flow builds from it in the
 same way is a die of about 328.9 x 219.2 um with a core of 320.2 x 210.6 um. Its band is 117.0
 um tall, its north gaps 29.2 um and its south gap 145.7 um. The budgets below are given for the
-first, smaller outline, which is the tighter case for the corridors and the pins. The outline is
-fixed at RTL freeze from the synthesized area with taps, which replaces both figures in the same
-formula.
+first, smaller outline, which is the tighter case for the corridors and the pins.
+
+The RTL is frozen at commit 765a59c. Its synthesis at two lanes (`HASH_LANES` = 2) gives the
+figures in the following table, and the outline that they give in the same formula is used from
+then on. A later RTL change needs a reason from a report, a review finding or a failing test.
+
+=============================================== ==============
+Item                                            Value
+=============================================== ==============
+synthesized cells                               140,830
+standard-cell area                              21,743.8 um2
+tap and end-cap area                            204.5 um2
+macro area                                      15,833.4 um2
+die, width x height                             340.20 x 226.80 um
+die area                                        77,157.4 um2
+core, width x height                            331.56 x 218.16 um
+core area                                       72,333.1 um2
+starting utilization                            52.2%
+=============================================== ==============
 
 9.2 Arrangement
 ---------------
@@ -727,7 +743,11 @@ macro row gives 643. The corridors climb onto M6 over the north row east of bank
 write-data fan-out, which takes the middle of that row's first 14 um. It was planned as the
 tightest budget of the block. The first global route found these corridors nearly free of
 overflow, and the column of the east banks' west macro and channel overflowing on M4 and M6
-instead, where the east banks' returns and the metadata read data cross westward.
+instead, where the east banks' returns and the metadata read data cross westward. With M5 and
+M6 held back by a tenth in global routing, since the straps are obstructions already, that
+column kept 838 of the 1,018 overflow of the frozen netlist's first global route. The east
+banks' operation logic stood about 50 um west of its channel mouth there, against the
+arrangement of section 9.2.
 
 9.5 Pins, layers and grid
 -------------------------
