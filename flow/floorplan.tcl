@@ -61,8 +61,12 @@ lassign [macro_size $data_inst] data_width data_height
 lassign [macro_size $tag_inst]  tag_width  tag_height
 
 # ---------------------------------------------------------------- outline
-# Cells with scan, taps and macros fill 52% of the core. Taps depend on the
-# rows, so the core is sized from the cells, built, and sized again.
+# The outline is frozen with the RTL. It is the one that the synthesized
+# area of the frozen netlist gives at 52% and 1.5 to 1, and a later netlist
+# keeps it whatever its area.
+set die_width  340.20
+set die_height 226.80
+
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -75,17 +79,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Die height moves in steps of two rows, and the width is 1.5 times it.
-proc outline_for {core_area} {
-    global aspect_ratio core_margin
-    set height_step 0.54
-    set height [expr {2 * $core_margin + $height_step}]
-    while {($aspect_ratio * $height - 2 * $core_margin) * ($height - 2 * $core_margin) < $core_area} {
-        set height [expr {$height + $height_step}]
-    }
-    return [list [expr {$aspect_ratio * $height}] $height]
-}
-
 proc tap_area {} {
     set area 0.0
     foreach inst [[ord::get_db_block] getInsts] {
@@ -95,21 +88,6 @@ proc tap_area {} {
         }
     }
     return $area
-}
-
-proc clear_rows_and_taps {} {
-    set block [ord::get_db_block]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
-            odb::dbInst_destroy $inst
-        }
-    }
-    foreach row [$block getRows] {
-        odb::dbRow_destroy $row
-    }
-    foreach grid [$block getTrackGrids] {
-        odb::dbTrackGrid_destroy $grid
-    }
 }
 
 # ---------------------------------------------------------------- macro rows
@@ -149,12 +127,11 @@ proc place_pair {group west_x row} {
     return [list $channel_x $east_x $data_y]
 }
 
-proc build_floorplan {core_area} {
+proc build_floorplan {} {
     global die_width die_height core_left core_bottom core_right core_top
     global core_margin site_name data_width channel_width group_gap
     global tap_cell tap_distance macro_halo channels platform_dir
 
-    lassign [outline_for $core_area] die_width die_height
     set core_left   $core_margin
     set core_bottom $core_margin
     set core_right  [expr {$die_width - $core_margin}]
@@ -182,19 +159,10 @@ proc build_floorplan {core_area} {
     tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
 }
 
-set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
-for {set pass 1} {$pass <= 4} {incr pass} {
-    build_floorplan $core_area
-    set core_size   [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
-    set taps        [tap_area]
-    set utilization [expr {($cell_area + $taps + $macro_area) / $core_size}]
-    puts [format "floorplan pass %d: die %.2f x %.2f, utilization %.4f" $pass $die_width $die_height $utilization]
-    if {abs($utilization - $start_utilization) < 0.003} {
-        break
-    }
-    set core_area [expr {$core_size * $utilization / $start_utilization}]
-    clear_rows_and_taps
-}
+build_floorplan
+set core_size   [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
+set utilization [expr {($cell_area + [tap_area] + $macro_area) / $core_size}]
+puts [format "floorplan: die %.2f x %.2f, utilization %.4f" $die_width $die_height $utilization]
 
 # ---------------------------------------------------------------- channels
 # The placer would fill the channels between pair macros with logic and
