@@ -40,6 +40,13 @@ which passes every run of the bench, the four-state reset check and the mutant a
 bars; synthesis under the size bar; the floorplan, power grid and placement of the full design
 with the floorplan check passing; the clock tree with its macro clock drivers.
 
+RTL freeze: the RTL is frozen at commit 765a59c. Synthesized at `HASH_LANES` = 2 it has 140,830
+cells, 21,743.8 um2 of standard cells, 204.5 um2 of taps and 15,833.4 um2 of macros. The
+outline that this gives at 52% starting utilization and 1.5 to 1 is fixed in the floorplan from
+then on: a die of 340.20 x 226.80 um (77,157.4 um2) and a core of 331.56 x 218.16 um
+(72,333.1 um2). A later RTL change needs a reason from a report, a review finding or a failing
+test.
+
 Open: the first full pass (`runs/full-pass.rst`) reached global routing with 1,018 overflow
 and setup far from met on global-route parasitics. Detailed routing was started from it,
 against the flow's own rule of routing only a clean and nearly closed global route, so that
