@@ -91,10 +91,9 @@ Known weaknesses, found by tests, probes or reading, and not yet mended:
   reruns synthesis and every later stage. After such a change in this pass the stamps of the
   unaffected stages were rewritten by hand, which the stamps cannot tell from a rerun.
 
-CI (`.ci/run`, which calls `make ci`) took 39 minutes in a clean clone at commit 5408556, most of
-it synthesis, placement and the mutants. It has not run in a clean clone since the RTL freeze
-and the synthesis change; on this machine the same steps passed at commit f9a1cfe (bench,
-mutants and coverage, synthesis, placement and the floorplan check).
+CI (`.ci/run`, which calls `make ci`) passed in 34 minutes in a clean clone of commit 267d4bc
+with an empty HOME, most of it synthesis, placement and the mutants, against the 20 minutes
+aimed at. That clone had no copy of the locked limits beside it, so its `lock` check read N/A.
 
 ## Tools
 
