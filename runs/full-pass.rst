@@ -97,7 +97,14 @@ column of the east banks' west macros, and most of that in the band below bank 1
 banks' operation logic is placed about 50 um west of its channel mouth (the median bank 1 flop
 stands at x = 236 um, the mouth at 282 to 302 um), so the band in that column carries both the
 banks' returns and their read data. The specification places that logic at the mouth, and the
-placement does not yet hold it there.
+placement does not yet hold it there. A trial placement that put each bank's named instances
+(977 to 1,489 a bank) in a region of about 61 x 30 um at its mouth stopped both times with
+the global placer's divergence error, with and without timing-driven mode::
+
+    [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an
+    invalid step length (Inf or NaN).
+
+so regions are not a way to hold that logic in this OpenROAD build.
 
 The stage then repaired on global-route parasitics. Its first repair_design iteration had not
 ended after 17 minutes, so the stage was stopped and its repair left to the ECO stage on the
