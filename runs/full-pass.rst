@@ -104,7 +104,12 @@ the global placer's divergence error, with and without timing-driven mode::
     [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an
     invalid step length (Inf or NaN).
 
-so regions are not a way to hold that logic in this OpenROAD build.
+so regions are not a way to hold that logic in this OpenROAD build. A second trial placed each
+bank's flops (972 to 1,484) in rows at its mouth, fixed through global placement and free
+again for legalization and repair. It placed without error, with a placed WNS of -58.2 ps, TNS
+of -4.02 ns and hold of +12.8 ps against -115.6 ps, -4.31 ns and +13.1 ps in run place-5 (ideal
+clocks, no timing repair). Its global route had not ended when this record was written, so its
+effect on the east column is not known.
 
 The stage then repaired on global-route parasitics. Its first repair_design iteration had not
 ended after 17 minutes, so the stage was stopped and its repair left to the ECO stage on the
@@ -143,8 +148,9 @@ iteration violations iteration violations
 ========= ========== ========= ==========
 
 Iteration 0 took 27 minutes at 30 GB, iteration 1 26 minutes, and from iteration 20 on each
-pass took about two minutes with six violations left. The run allows 64 iterations, so it had
-not ended when this record was written, and no routed database, extraction, fill, GDS, view or
+pass took two minutes or more with four to eight violations left (eight after iteration 53,
+whose successor had run for over 30 minutes). The run allows 64 iterations, so it had not
+ended when this record was written, and no routed database, extraction, fill, GDS, view or
 sign-off run exists yet for this pass.
 
 6. Not run

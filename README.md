@@ -50,9 +50,9 @@ test.
 Open: the first full pass (`runs/full-pass.rst`) reached global routing with 1,018 overflow
 and setup far from met on global-route parasitics. Detailed routing was started from it,
 against the flow's own rule of routing only a clean and nearly closed global route, so that
-the pass reaches GDS and sign-off. The router was down to six violations at its 26th
-iteration, of 64 allowed, when this was written, and had not ended, so no routed database
-exists yet. The ECO stage (`flow/eco.tcl`, written and not run), fill and GDS on a routed
+the pass reaches GDS and sign-off. The router was down to four to eight violations from
+its 20th iteration on, of 64 allowed, and at its 54th when this was written, so no routed
+database exists yet. The ECO stage (`flow/eco.tcl`, written and not run), fill and GDS on a routed
 database, the hand-off views, the project's checks on the final database and the whole
 sign-off in both modes have not run, and `make signoff` has not run from a clean checkout.
 The open sign-off items stand in `signoff/pending`. The block is not signed off.
