@@ -108,8 +108,10 @@ so regions are not a way to hold that logic in this OpenROAD build. A second tri
 bank's flops (972 to 1,484) in rows at its mouth, fixed through global placement and free
 again for legalization and repair. It placed without error, with a placed WNS of -58.2 ps, TNS
 of -4.02 ns and hold of +12.8 ps against -115.6 ps, -4.31 ns and +13.1 ps in run place-5 (ideal
-clocks, no timing repair). Its global route had not ended when this record was written, so its
-effect on the east column is not known.
+clocks, no timing repair). Its ten-iteration global route trial, set up like the one on run
+place-5's database, left 4,110 overflow against 565, with 22% more demand (5,393,548 against
+4,403,907), M4 1,448 and M6 1,606. Holding only the flops at the mouths stretches the wires
+to their logic, so it is not the fix.
 
 The stage then repaired on global-route parasitics. Its first repair_design iteration had not
 ended after 17 minutes, so the stage was stopped and its repair left to the ECO stage on the
