@@ -104,8 +104,9 @@ run() {
 
 build netlist "$netlist" &
 build broken "$build/broken.v" &
+build held_key "$build/held_key.v" &
 wait
-for name in netlist broken; do
+for name in netlist broken held_key; do
     status=$(cat "$build/$name.status" 2>/dev/null || echo missing)
     [ "$status" != 124 ] || fail "$name: Verilator time-out after $compile_limit s"
     [ "$status" = 0 ] || fail "$name: Verilator failed (see $build/$name.build.log)"
@@ -120,4 +121,10 @@ grep -q '^SCAN PASS$' "$build/netlist.log" || fail "no verdict in $build/netlist
 run broken +flush_only
 grep -q '^SCAN FAIL: chain 0 ' "$build/broken.log" || fail "the broken chain 0 was not detected (see $build/broken.log)"
 echo "broken copy: $(grep -m 1 '^SCAN FAIL: chain 0 ' "$build/broken.log" | sed 's/^SCAN FAIL: //')"
+# A copy whose key flops hold their value in test mode must fail the key
+# comparison.
+run held_key
+grep -q '^SCAN FAIL: key flops keep key bits after test_mode' "$build/held_key.log" \
+    || fail "the held key was not detected (see $build/held_key.log)"
+echo "held-key copy: $(grep -m 1 '^key .*not cleared' "$build/held_key.log")"
 echo "scan: 16 chains of $netlist flushed, key flops clear after test_mode"

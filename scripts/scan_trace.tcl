@@ -120,9 +120,12 @@ for {set chain 0} {$chain < 16} {incr chain} {
 # ---------------------------------------------------------------- testbench data
 # Flop k of a chain of length L (k from 1 at the input) is read out before
 # shift edge L - k + 1, so its readout index is L - k.
-set key_pattern {(^|\.)[a-z_]*key[a-z_]*(\[[0-9]+\])?\$}
+# Key flops are the hash key, its lane copies, the low half staged in the
+# register file and its loaded flag, named like u_csr.key_low[3]_reg.
+set key_pattern {(^|\.)[a-z_]*key[a-z_]*(\[[0-9]+\])?(_reg)?$}
 set max_length  0
 set keys        {}
+set key_insts   {}
 file mkdir $out_dir
 set listing [open $out_dir/chains.txt w]
 foreach entry $chains {
@@ -136,6 +139,7 @@ foreach entry $chains {
         set name [string map {\\ {}} [$flop getName]]
         if {[regexp $key_pattern $name]} {
             lappend keys [list $chain [expr {$length - $position}] $name]
+            lappend key_insts $flop
             incr chain_keys
         }
     }
@@ -195,8 +199,54 @@ set middle    [expr {[llength $flops] / 2}]
 set successor [lindex $flops $middle]
 set skipped   [lindex $feeds [expr {$middle - 1}]]
 set scan_in   [$successor findITerm SI]
+set original  [$scan_in getNet]
 $scan_in disconnect
 $scan_in connect $skipped
 write_verilog $out_dir/broken.v
-puts "scan trace: [llength $keys] key flops, longest chain $max_length, broken copy skips flop $middle of chain 0"
+$scan_in disconnect
+$scan_in connect $original
+
+# ---------------------------------------------------------------- held-key copy
+# Every key flop keeps its value while test_mode is high, through an AO22
+# that selects its own output (inverted QN) over its functional input, so
+# the key survives the clear and its comparison must fail.
+set test_net [[$block findBTerm test_mode] getNet]
+foreach lib [[ord::get_db] getLibs] {
+    foreach name {INVx1_ASAP7_75t_L AO22x1_ASAP7_75t_L} {
+        set master [$lib findMaster $name]
+        if {$master ne "NULL"} {
+            set masters($name) $master
+        }
+    }
+}
+foreach name {INVx1_ASAP7_75t_L AO22x1_ASAP7_75t_L} {
+    if {![info exists masters($name)]} {
+        check_failed "no $name in the libraries"
+    }
+}
+set functional [odb::dbNet_create $block held_key_functional]
+set inverter   [odb::dbInst_create $block $masters(INVx1_ASAP7_75t_L) held_key_mode_inv]
+[$inverter findITerm A] connect $test_net
+[$inverter findITerm Y] connect $functional
+set number 0
+foreach flop $key_insts {
+    set d_pin   [$flop findITerm D]
+    set d_net   [$d_pin getNet]
+    set q_net   [odb::dbNet_create $block held_key_q_$number]
+    set new_d   [odb::dbNet_create $block held_key_d_$number]
+    set q_inv   [odb::dbInst_create $block $masters(INVx1_ASAP7_75t_L) held_key_q_inv_$number]
+    set select  [odb::dbInst_create $block $masters(AO22x1_ASAP7_75t_L) held_key_select_$number]
+    [$q_inv findITerm A] connect [output_net $flop QN]
+    [$q_inv findITerm Y] connect $q_net
+    [$select findITerm A1] connect $test_net
+    [$select findITerm A2] connect $q_net
+    [$select findITerm B1] connect $functional
+    [$select findITerm B2] connect $d_net
+    [$select findITerm Y] connect $new_d
+    $d_pin disconnect
+    $d_pin connect $new_d
+    incr number
+}
+write_verilog $out_dir/held_key.v
+puts "scan trace: [llength $keys] key flops, longest chain $max_length, broken copy skips flop $middle of chain 0, held-key copy holds $number key flops in test mode"
 exit 0
