@@ -113,7 +113,10 @@ from the second. The findings are given in the following table, with the bench r
      - minor
      - Raising `test_mode` clears the key, the walk slots and the return station, and leaving
        test needs a core reset and a new initialization.
-     - scan shift simulation
+     - scan shift simulation on the final netlist of run route-2 (`runs/full-pass.rst`): the
+       225 key flops read out as zero after `test_mode` rises, and a netlist copy that holds
+       them in test mode fails the comparison. The gate-level csr run shows that the port
+       valids carry chain data while `scan_en` shifts, which the finding does not cover.
    * - R15
      - Recomputed bottom up, four lanes land near 62,500 cells, so the rule of the nearest
        50,000 picks fewer lanes.
@@ -147,7 +150,9 @@ from the second. The findings are given in the following table, with the bench r
      - global route groute-1 (`runs/groute-first.rst`). The east banks' column overflows on
        M4 and M6, so this finding is open again. In run groute-3 (`runs/full-pass.rst`) 838 of
        the 1,018 overflow lie in that column, in the band, because the east banks' logic is
-       placed about 50 um west of its mouth. Still open.
+       placed about 50 um west of its mouth. Still open. On the routed block (run route-2) the
+       router's seven violations lie at the west edge of bank 1's west data macro, and the
+       detours round that column cost most of the setup slack.
    * - R19
      - The west banks' returns and write data, about 1,500 wires, cross the lanes through the
        lanes' own XOR wiring.

@@ -20,3 +20,6 @@ synth-7,commit f9a1cfe; 2 lanes; one clock-gate level; no ABC buffering; 140830 
 place-5,netlist of commit f9a1cfe; ideal clocks; no timing repair at placement,place,-115.6,-4314.4,13.1,,,39423
 cts-6,place-5 database; setup repair then hold repair (7332 delay cells and buffers),cts,-84.9,-24194.5,1.6,,,41859
 groute-3,cts-6 database; M5 and M6 at 0.10; 12 extra iterations; no repair (stopped; left to the ECO stage),groute,-479.3,,,1018,,
+route-2,groute-3 database; at most 20 router iterations; 14 threads; extracted at SS,route,-516.2,-1116716.4,,,7,
+place-rd-trial,place-5 inputs with routability-driven global placement (trial; ten-iteration global route after it),place,-112.8,-16075.1,,449,,
+eco-trial,route-2 database; repair part of the ECO stage only (no legalization or routing); estimated wires for changed nets,eco,-140.1,-200436.6,-23.2,,,
