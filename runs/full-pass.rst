@@ -266,9 +266,18 @@ Reading of each:
 - structure and crossings: the configuration listed no lockup latch, unread input or crossing;
   section 9 gives the entries written after this run.
 
+The clock check reads::
+
+    clocks  port_skew/func/SS/clk: 0.070461 ns (at most 0.04545), u_xbar.u_bank3.compare_tag[18]_reg/CLK
+            at 0.5368, mean 0.4663; 20 of 3493 port registers over (TT 62.6 ps, FF 57.4 ps)
+            slew/func/TT: 137.35 ps (at most 60), u_front.u_macbuf.slot_mac[19][52]_reg/CLK; 258 of 26872 pins over
+
 Passed: lock, size, design, bench (16 runs), coverage, mutants, equiv, placement, grid, power,
-parasitics, corners and antenna (the kit has no antenna rules), with their stale pending rows
-the only failing items.
+parasitics, corners, macros and antenna (the kit has no antenna rules), with their stale
+pending rows the only failing items, and sdc, constrained and exceptions. The run's routing,
+levels, goals, faults and record checks had not reported after 2 hours 57 minutes, when this
+record was written (the routing check was reading its tiles), so the run has no verdict line
+here and `runs/signoff.csv` is not written.
 
 8. Configuration entries after the run
 ======================================

@@ -14,8 +14,9 @@ Bench, mutant and coverage figures come from commit 765a59c, the frozen RTL. Syn
 placement, clock tree and global route figures come from runs `synth-7`, `place-5`, `cts-6`
 and `groute-3` on the netlist of commit f9a1cfe, which is that RTL under the current synthesis
 script. Routing, final and sign-off figures come from run `route-2` and the sign-off run on its
-final database, with the flow of commit 03017fb (`runs/full-pass.rst`, `runs/runs.csv`,
-`runs/signoff.csv`). No figure here is signed off.
+final database, with the flow of commit 03017fb (`runs/full-pass.rst`, `runs/runs.csv`). That
+run had not ended when this was written (its routing, levels, goals, faults and record checks
+had not reported), so `runs/signoff.csv` is not written yet. No figure here is signed off.
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -61,7 +62,7 @@ whole sign-off in both modes. Global routing left 1,018 overflow, and detailed r
 started from it, against the flow's own rule of routing only a clean and nearly closed global
 route, so that every class of violation shows. The route stage stops after 20 router
 iterations (run `route-2`: 7 violations left). Sign-off's verdict on that database is not
-PASS: setup, hold, slew, capacitance, DRC (V7 enclosure at the grid's M7 stubs), LVS (the
+PASS: setup, hold, slew, capacitance, clock port skew and clock slew, DRC (V7 enclosure at the grid's M7 stubs), LVS (the
 router's three shorts), IR drop, the gate-level csr run, the RTL comparison, the structure
 and crossing lists all fail, each with its figure in `signoff/pending` and in the run record.
 The ECO stage (`flow/eco.tcl`) has not run, and `make signoff` has not run from a clean
