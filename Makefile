@@ -22,7 +22,7 @@ RTL         := $(sort $(wildcard rtl/*.v))
 SDC         := sdc/$(DESIGN)_func.sdc sdc/$(DESIGN)_shift.sdc
 KIT_LIBS    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-.PHONY: all synth floorplan place cts groute route eco final views signoff model bench ci clean libs check-placed
+.PHONY: all synth floorplan place cts groute route eco eco_shift final views signoff model bench ci clean libs check-placed
 .DELETE_ON_ERROR:
 
 all: final
@@ -36,7 +36,8 @@ place_inputs     := $(BUILD)/floorplan/$(DESIGN).odb flow/setup.tcl flow/scan.tc
 cts_inputs       := $(BUILD)/place/$(DESIGN).odb flow/setup.tcl flow/cts.tcl $(SDC)
 groute_inputs    := $(BUILD)/cts/$(DESIGN).odb flow/setup.tcl flow/global_route.tcl $(SDC)
 route_inputs     := $(BUILD)/groute/$(DESIGN).odb flow/setup.tcl flow/route.tcl $(SDC)
-eco_inputs       := $(BUILD)/route/$(DESIGN).odb flow/setup.tcl flow/eco.tcl $(SDC)
+eco_inputs       := $(BUILD)/route/$(DESIGN).odb flow/setup.tcl flow/eco.tcl flow/eco_route.tcl $(SDC)
+eco_shift_inputs := $(BUILD)/eco/$(DESIGN).odb flow/setup.tcl flow/eco.tcl flow/eco_route.tcl $(SDC)
 final_inputs     := $(BUILD)/$(FINAL_FROM)/$(DESIGN).odb flow/setup.tcl flow/finish.tcl $(SDC)
 
 $(BUILD)/%/inputs.sha256: FORCE
@@ -50,6 +51,7 @@ $(BUILD)/cts/inputs.sha256:       $(BUILD)/place/$(DESIGN).odb
 $(BUILD)/groute/inputs.sha256:    $(BUILD)/cts/$(DESIGN).odb
 $(BUILD)/route/inputs.sha256:     $(BUILD)/groute/$(DESIGN).odb
 $(BUILD)/eco/inputs.sha256:       $(BUILD)/route/$(DESIGN).odb
+$(BUILD)/eco_shift/inputs.sha256: $(BUILD)/eco/$(DESIGN).odb
 $(BUILD)/final/inputs.sha256:     $(BUILD)/$(FINAL_FROM)/$(DESIGN).odb
 
 FORCE:
@@ -76,6 +78,7 @@ cts:       $(BUILD)/cts/$(DESIGN).odb
 groute:    $(BUILD)/groute/$(DESIGN).odb
 route:     $(BUILD)/route/$(DESIGN).odb
 eco:       $(BUILD)/eco/$(DESIGN).odb
+eco_shift: $(BUILD)/eco_shift/$(DESIGN).odb
 final:     $(BUILD)/final/$(DESIGN).odb
 
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha256 | libs
@@ -97,7 +100,24 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
 	$(OPENROAD) -log $(BUILD)/route/route.log flow/route.tcl
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256
-	$(OPENROAD) -log $(BUILD)/eco/eco.log flow/eco.tcl
+	ECO_MODE=func $(OPENROAD) -log $(BUILD)/eco/eco.log flow/eco.tcl
+	rm -f $(BUILD)/eco/access_pins.txt
+	for attempt in 1 2 3; do \
+	    ECO_MODE=func $(OPENROAD) -log $(BUILD)/eco/eco_route.log flow/eco_route.tcl && exit 0; \
+	    grep -q DRT-1231 $(BUILD)/eco/eco_route.log || exit 1; \
+	    grep -o 'Pin [^ ]* does not have access point' $(BUILD)/eco/eco_route.log \
+	        | cut -d' ' -f2 >> $(BUILD)/eco/access_pins.txt; \
+	done; exit 1
+
+$(BUILD)/eco_shift/$(DESIGN).odb: $(BUILD)/eco_shift/inputs.sha256
+	ECO_MODE=shift $(OPENROAD) -log $(BUILD)/eco_shift/eco.log flow/eco.tcl
+	rm -f $(BUILD)/eco_shift/access_pins.txt
+	for attempt in 1 2 3; do \
+	    ECO_MODE=shift $(OPENROAD) -log $(BUILD)/eco_shift/eco_route.log flow/eco_route.tcl && exit 0; \
+	    grep -q DRT-1231 $(BUILD)/eco_shift/eco_route.log || exit 1; \
+	    grep -o 'Pin [^ ]* does not have access point' $(BUILD)/eco_shift/eco_route.log \
+	        | cut -d' ' -f2 >> $(BUILD)/eco_shift/access_pins.txt; \
+	done; exit 1
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha256
 	$(OPENROAD) -log $(BUILD)/final/final.log flow/finish.tcl
@@ -142,4 +162,4 @@ ci: place check-placed
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts \
-	    $(BUILD)/groute $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/signoff
+	    $(BUILD)/groute $(BUILD)/route $(BUILD)/eco $(BUILD)/eco_shift $(BUILD)/final $(BUILD)/signoff

@@ -553,6 +553,14 @@ The functional constraints hold `scan_en` and `test_mode` by case analysis, so t
 scan enable, which reaches every scan flop and clock gate, is buffered before the tree with
 both ports free.
 
+In `shift` both clock ports carry one tester clock, so the fabric tree must match the core
+tree. The core tree reaches its registers about 500 ps after the port at SS and the small
+fabric tree about 140 ps, which fails hold from `hclk` to `clk` flops by up to 400 ps in that
+mode. A chain of BUFx4 at the fabric tree's root therefore delays it until its mean register
+arrival at SS is within half a buffer of the core tree's. The functional timing does not
+change, because port budgets follow each tree's mean arrival and the crossings are timed
+without clock latency.
+
 8.3 Resets
 ----------
 
@@ -770,7 +778,8 @@ PHY buses, counted from the first track of the platform's M7 grid at 16 nm from 
 The reservation is a routing obstruction from the floorplan on, and no block wire, via landing,
 pin or supply shape uses a reserved track. The grid has M1 and M2 rails, M5 and M6 straps, M7
 stubs on unreserved tracks only where an M8 strap of the same net lies above, and M8 and M9
-straps, with the supply pins on M9. Static IR drop stays within 3% per rail, with 4 mW for each
+straps, with the supply pins on M9. Each M7 stub runs 24 nm past the edges of its M8 strap,
+because the outermost M7-to-M8 vias stand at those edges and need 11 nm of M7 beyond them. Static IR drop stays within 3% per rail, with 4 mW for each
 64x256 macro and 1 mW for each tag macro.
 
 10. Internal interfaces

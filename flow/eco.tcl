@@ -1,19 +1,46 @@
 # ----------------------------------------------------------------------------
-# eco.tcl    timing repair on the routed database
+# eco.tcl    repair on the routed database, one mode a round
 # ----------------------------------------------------------------------------
 
 source flow/setup.tcl
 
-set in_dir  $build_dir/route
-set out_dir [stage_dir eco]
+# The functional round also draws out the grid's stub ends and balances the
+# hclk tree; the shift round repairs slow nets and hold in shift mode.
+set eco_mode  [env_or ECO_MODE func]
+if {$eco_mode eq "func"} {
+    set in_dir  $build_dir/route
+    set out_dir [stage_dir eco]
+    set sdc_file $sdc_func
+} elseif {$eco_mode eq "shift"} {
+    set in_dir  $build_dir/eco
+    set out_dir [stage_dir eco_shift]
+    set sdc_file $sdc_shift
+} else {
+    error "ECO_MODE must be func or shift, not $eco_mode"
+}
 set_thread_count $thread_count
+
+# Setup repair on the routed database takes a quarter of the failing
+# endpoints (a tenth before the tree), since here each fix is final.
+set eco_tns_share        25
+# Grid stub ends: the deck wants V7 enclosed by 11 nm of M7 at both ends.
+set m7_stub_extension    0.024
+# The hclk chain: buffers of the clock tree's smallest size.
+set hclk_delay_buffer    BUFx4_ASAP7_75t_L
+set hclk_delay_limit     40
+# Clock gates whose register pins see more slew than this at SS are
+# given the next drive strength (the clock-slew limit is 60 ps at TT).
+set clock_gate_slew_ps   70
+set clock_gate_sizes     {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+# Longest wire that repair_design leaves unbuffered on a slow net, in um
+set eco_max_wire_length  80
 
 # ---------------------------------------------------------------- design and corners
 source $platform_dir/liberty_suppressions.tcl
 read_corner_views
 read_db $in_dir/$design_name.odb
 set ::clock_tree_built 1
-read_sdc $sdc_func
+read_sdc $sdc_file
 set_layer_parasitics
 set_wire_rc -clock -layer $clock_rc_layer
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
@@ -26,25 +53,232 @@ foreach {layer adjustment} $route_adjustments {
 foreach corner {SS FF} {
     read_spef -corner $corner $in_dir/$design_name.spef
 }
-report_worst_slack -max -digits 1 >  $out_dir/before.rpt
-report_tns -digits 1              >> $out_dir/before.rpt
-report_worst_slack -min -digits 1 >> $out_dir/before.rpt
+proc report_slack {file} {
+    report_worst_slack -max -digits 1 >  $file
+    report_tns -digits 1              >> $file
+    report_worst_slack -min -digits 1 >> $file
+    report_check_types -max_slew -max_capacitance -violators >> $file
+}
+report_slack $out_dir/before.rpt
 
 # ---------------------------------------------------------------- cells before repair
+# The routing session compares against this list to find the changed nets
 set block [ord::get_db_block]
 set places [dict create]
+set handle [open $out_dir/places.txt w]
 foreach inst [$block getInsts] {
-    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    set place [list [$inst getLocation] [[$inst getMaster] getName]]
+    dict set places [$inst getName] $place
+    puts $handle [list [$inst getName] $place]
+}
+close $handle
+
+# ---------------------------------------------------------------- grid stub ends
+# floorplan.tcl cuts each M7 strap to the span of the M8 strap above it, so
+# the outermost M7-to-M8 vias end flush with the stub (V7.M7.EN.1). Each end
+# that lies on an M8 edge is drawn out past it. The router then moves any
+# signal wire that the longer stub crowds.
+proc extend_m7_stubs {extension} {
+    set block  [ord::get_db_block]
+    set m7     [[ord::get_db_tech] findLayer M7]
+    set step   [expr {round($extension * [$block getDbUnitsPerMicron])}]
+    set count  0
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            continue
+        }
+        set m8_edges [dict create]
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"} {
+                    dict set m8_edges [$box yMin] 1
+                    dict set m8_edges [$box yMax] 1
+                }
+            }
+        }
+        foreach swire [$net getSWires] {
+            set redraw {}
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} {
+                    continue
+                }
+                set y1 [$box yMin]
+                set y2 [$box yMax]
+                if {![dict exists $m8_edges $y1] && ![dict exists $m8_edges $y2]} {
+                    continue
+                }
+                if {[dict exists $m8_edges $y1]} { set y1 [expr {$y1 - $step}] }
+                if {[dict exists $m8_edges $y2]} { set y2 [expr {$y2 + $step}] }
+                lappend redraw [list $box [$box xMin] $y1 [$box xMax] $y2]
+            }
+            foreach entry $redraw {
+                lassign $entry box x1 y1 x2 y2
+                odb::dbSBox_destroy $box
+                odb::dbSBox_create $swire $m7 $x1 $y1 $x2 $y2 STRIPE
+                incr count
+            }
+        }
+    }
+    puts "eco: $count M7 stubs drawn [expr {$extension * 1000}] nm past their M8 edges"
+}
+
+# ---------------------------------------------------------------- hclk against clk
+# Specification 8.4 runs clk and hclk from one tester clock in shift mode.
+# The clk tree (about 500 ps at SS) is far longer than the small hclk tree
+# (about 140 ps), which broke hold from hclk to clk flops by up to 397 ps and
+# output hold in that mode. A chain of tree buffers at the hclk port brings
+# hclk's mean register arrival to clk's. Functional timing does not change:
+# port budgets follow each tree's mean arrival, and the crossings are timed
+# without clock latency.
+proc mean_register_arrival {clock} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    if {$count == 0} {
+        error "no register clocked by $clock"
+    }
+    return [expr {$total / $count}]
+}
+
+proc balance_hclk {buffer limit} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm hclk]
+    set net   [$bterm getNet]
+    # The chain stands beside the tree's root buffer, the port's one load
+    set root  [[lindex [$net getITerms] 0] getInst]
+    lassign [$root getLocation] x y
+    set x     [expr {$x / double([$block getDbUnitsPerMicron])}]
+    set y     [expr {$y / double([$block getDbUnitsPerMicron])}]
+    set target [mean_register_arrival clk]
+    set start  [mean_register_arrival hclk]
+    set mean   $start
+    set added  0
+    # Each buffer adds about 25 ps at SS, so the chain stops within half a
+    # buffer of the target. insert_buffer appends a number to each name.
+    set step 0.0
+    while {$mean + $step / 2 < $target && $added < $limit} {
+        incr added
+        insert_buffer -buffer_cell $buffer -net [$net getName] -location [list $x $y] \
+            -buffer_name hclk_delay_$added -net_name hclk_delay_net_$added
+        set last $mean
+        set mean [mean_register_arrival hclk]
+        set step [expr {$mean - $last}]
+    }
+    puts [format "eco: hclk mean register arrival %.1f -> %.1f ps (clk %.1f ps) with %d %s" \
+        $start $mean $target $added $buffer]
+}
+
+# ---------------------------------------------------------------- clock gate drive
+proc pin_slew_max {pin} {
+    return [get_property $pin slew_max]
+}
+
+proc resize_clock_gates {limit sizes} {
+    set block [ord::get_db_block]
+    set db    [ord::get_db]
+    set count 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        set index  [lsearch $sizes $master]
+        if {$index < 0 || $index == [llength $sizes] - 1} {
+            continue
+        }
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set pin [get_pins [$iterm getName]]
+                set worst [expr {max($worst, [pin_slew_max $pin])}]
+            }
+        }
+        if {$worst > $limit} {
+            $inst swapMaster [$db findMaster [lindex $sizes [expr {$index + 1}]]]
+            incr count
+        }
+    }
+    puts "eco: $count clock gates given the next drive strength"
+    return $count
+}
+
+# ---------------------------------------------------------------- nets slow on extracted wires
+# Nets that the router sent round the congestion miss the slew limit on
+# extracted wires while their placement estimate passes, so repair_design
+# leaves them (route-2: 5,285 pins on extracted wires, 147 on estimates).
+# Only those nets are opened to repair, on placement estimates with a
+# wire-length limit, and every other net keeps its extracted wires.
+proc repair_long_nets {report spef_file max_length} {
+    report_check_types -max_slew -max_capacitance -violators > $report
+    set handle [open $report]
+    set names [dict create]
+    foreach line [split [read $handle] \n] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+        if {$net ne ""} {
+            dict set names [get_full_name $net] 1
+        }
+    }
+    close $handle
+
+    set block  [ord::get_db_block]
+    set locked {}
+    foreach net [$block getNets] {
+        if {![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend locked $net
+        }
+    }
+    set opened 0
+    foreach name [dict keys $names] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            $net setDoNotTouch 0
+            incr opened
+        }
+    }
+    estimate_parasitics -placement
+    repair_design -max_wire_length $max_length
+    foreach net $locked {
+        if {[$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+        }
+    }
+    foreach corner {SS FF} {
+        read_spef -corner $corner $spef_file
+    }
+    puts "eco: $opened nets with slew or capacitance misses repaired on placement estimates"
 }
 
 # ---------------------------------------------------------------- repair
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_tns_share -verbose
+if {$eco_mode eq "func"} {
+    extend_m7_stubs $m7_stub_extension
+    balance_hclk $hclk_delay_buffer $hclk_delay_limit
+    # Two rounds, since a gate one size up may still be slow
+    foreach round {1 2} {
+        if {[resize_clock_gates $clock_gate_slew_ps $clock_gate_sizes] == 0} {
+            break
+        }
+    }
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin -repair_tns $eco_tns_share -verbose
+    report_slack $out_dir/setup.rpt
+}
+if {$eco_mode eq "shift"} {
+    repair_long_nets $out_dir/electrical.rpt $in_dir/$design_name.spef $eco_max_wire_length
+    report_slack $out_dir/electrical_repaired.rpt
+}
 # Hold repair may not take setup slack here. After the tree it was allowed
 # to, and its delay cells on input ports cost those paths up to 85 ps.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin $hold_margin -verbose
+report_slack $out_dir/repaired.rpt
 
 # Only new and resized cells move in legalization
 foreach inst [$block getInsts] {
@@ -59,49 +293,4 @@ foreach inst [$block getInsts] {
     }
 }
 
-# ---------------------------------------------------------------- wires of changed nets
-# The detailed router keeps a wire whose pins have moved, so every net on a
-# new, moved or resized cell loses its wires and is routed again.
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $places $name] &&
-        [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-set destroyed 0
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
-    }
-}
-puts "eco: [dict size $touched] nets touched, $destroyed wires destroyed"
-
-global_connect
-global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
-
-# ---------------------------------------------------------------- detailed route
-detailed_route \
-    -droute_end_iter      $route_end_iteration \
-    -output_drc           $out_dir/drc.rpt \
-    -verbose              1
-check_placement -verbose
-write_db $out_dir/$design_name.odb
-
-# ---------------------------------------------------------------- timing on extracted wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/$design_name.spef
-foreach corner {SS FF} {
-    read_spef -corner $corner $out_dir/$design_name.spef
-}
-report_stage $out_dir
+write_db $out_dir/$design_name.repaired.odb

@@ -1,0 +1,113 @@
+# ----------------------------------------------------------------------------
+# eco_route.tcl    routing of the nets that an ECO round changed
+# ----------------------------------------------------------------------------
+
+source flow/setup.tcl
+
+set eco_mode [env_or ECO_MODE func]
+if {$eco_mode eq "func"} {
+    set out_dir [stage_dir eco]
+} elseif {$eco_mode eq "shift"} {
+    set out_dir [stage_dir eco_shift]
+} else {
+    error "ECO_MODE must be func or shift, not $eco_mode"
+}
+set_thread_count $thread_count
+
+# ---------------------------------------------------------------- design
+source $platform_dir/liberty_suppressions.tcl
+read_corner_views
+read_db $out_dir/$design_name.repaired.odb
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ---------------------------------------------------------------- wires of changed nets
+# The detailed router keeps a wire whose pins have moved, so every net on a
+# new, moved or resized cell loses its wires and is routed again.
+set places [dict create]
+set handle [open $out_dir/places.txt]
+while {[gets $handle line] >= 0} {
+    dict set places {*}$line
+}
+close $handle
+
+set block   [ord::get_db_block]
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] &&
+        [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+# A wire that was kept can still leave a pin of a moved neighbour with no
+# access point (DRT-1231), which stops the router. The pins named in an
+# earlier attempt's log lose their nets' wires too.
+set access_file $out_dir/access_pins.txt
+if {[file exists $access_file]} {
+    set handle [open $access_file]
+    foreach pin [split [string trim [read $handle]] \n] {
+        set slash [string last / $pin]
+        set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            error "no instance for pin $pin in $access_file"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        dict set touched [$net getName] $net
+    }
+    close $handle
+}
+
+set destroyed 0
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "eco: [dict size $touched] nets touched, $destroyed wires destroyed"
+global_connect
+
+# ---------------------------------------------------------------- global route
+# A whole global route gives the guides. The router keeps every net that
+# still has its wires, so only the touched nets are routed again. The
+# incremental global route, with the maze router's default iterations, had
+# not ended after 45 minutes on 13,792 touched nets in the first round.
+global_route -congestion_iterations 12 -allow_congestion \
+    -congestion_report_file $out_dir/congestion.rpt -verbose
+
+# ---------------------------------------------------------------- detailed route
+# The route stage's stubborn tiles took up to 20 minutes an iteration
+# (route-1), so an ECO round stops after 20 as well.
+set eco_route_iterations 20
+detailed_route \
+    -droute_end_iter      $eco_route_iterations \
+    -output_drc           $out_dir/drc.rpt \
+    -verbose              1
+check_antennas -report_file $out_dir/antenna.rpt
+check_placement -verbose
+write_db $out_dir/$design_name.odb
+
+# ---------------------------------------------------------------- timing on extracted wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/$design_name.spef
+foreach corner {SS FF} {
+    read_spef -corner $corner $out_dir/$design_name.spef
+}
+report_stage $out_dir
+report_worst_slack -max -digits 1 >  $out_dir/after.rpt
+report_tns -digits 1              >> $out_dir/after.rpt
+report_worst_slack -min -digits 1 >> $out_dir/after.rpt
+report_check_types -max_slew -max_capacitance -violators >> $out_dir/after.rpt
