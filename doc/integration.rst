@@ -121,7 +121,10 @@ Full scan has 16 chains on `scan_in` and `scan_out`, within 10% of each other in
 tester raises `test_mode` in functional mode with `clk` running and waits at least five `clk`
 cycles before shifting, because the engine clears its key and verified blocks first and keeps
 shifting locked until then. `scan_en` selects shift, and both clock pins carry the 100 MHz shift
-clock. Leaving test needs `test_mode` low, a core reset, a key write and an initialization.
+clock. While `test_mode` is high the block presents no pad request, response, command or write
+beat on its `clk` ports, and takes and drops every pad, ciphertext beat and read return offered
+to it. Leaving test needs `test_mode` low, a core reset asserted before the second `clk` edge
+after `test_mode` falls, a key write and an initialization.
 
 8. Hand-off
 ===========

@@ -8,8 +8,9 @@ Skikda-MEE interface specification
 Every interface is valid/ready. A transfer takes place at a rising edge of its clock at which
 valid and ready are both high. A sender holds valid and the fields steady until the transfer.
 Every output comes from registers, and none depends combinationally on an input. Each valid and
-ready of a port is also ANDed with its domain's synchronized reset. The ports on `clk` are given
-in the following tables by interface, and the budgets in section 7.
+ready of a port is also ANDed with its domain's synchronized reset, and those on `clk` are also
+gated in test mode (section 9). The ports on `clk` are given in the following tables by
+interface, and the budgets in section 7.
 
 1.1 Channel scheduler (west)
 ----------------------------
@@ -379,12 +380,13 @@ scan            shift clock  2.0 ns       tester, `shift` mode only
 8.1 Scheme
 ----------
 
-Each reset is asserted asynchronously and released through a `mee_reset_sync` of two flop stages in its
-own domain, on the second rising edge of that clock after the reset input rises. Both clocks
-must run during either reset. Every valid and ready of a port drops in the cycle its domain's
-reset arrives and stays low while the logic behind the port is in reset, so no port accepts a
-transfer then. `ahb_hreadyout` is the exception. It stays high with OKAY during the fabric
-reset, as AHB-Lite requires, and a transfer presented then has no effect (section 8.3).
+Each reset is asserted asynchronously and released through a `mee_reset_sync` in its own domain.
+The core reset is released on the third rising `clk` edge after `rst_n` rises, and the fabric
+reset on the second rising `hclk` edge after `hresetn` rises. Both clocks must run during either
+reset. Every valid and ready of a port drops in the cycle its domain's reset arrives and stays
+low while the logic behind the port is in reset, so no port accepts a transfer then.
+`ahb_hreadyout` is the exception. It stays high with OKAY during the fabric reset, as AHB-Lite
+requires, and a transfer presented then has no effect (section 8.3).
 
 8.2 Core reset alone
 --------------------
@@ -468,7 +470,19 @@ and held pads, and the held AHB write data are cleared, and `STATUS` shows the k
 loaded. The 512-bit block buffers keep their data, which is counter and MAC data that DRAM holds
 in the clear, and which cannot be used once its valid state is cleared. The request queue is
 held empty as in a core reset, so requests in flight are dropped without a response and no
-request is accepted. `scan_en` has no effect until the clear has been applied for two cycles,
-which is at the latest five `clk` cycles after `test_mode` rises. The scan interlock is cleared
-only by the core reset, so returning to functional operation needs a core reset, a key write and
-an initialization. In `func` mode `scan_out` carries no meaning.
+request is accepted.
+
+From the second rising `clk` edge after `test_mode` rises, the synchronized clear also gates the
+ports on `clk`, and the gates hold while the chains shift. `sch_req_ready` and every valid of
+the `sch_`, `aes_` and `md_` ports are low, so no response, pad request, command or write beat
+is presented, and a write whose first beat was taken is left unfinished. `aes_pad_ready`,
+`aes_ct_ready` and `md_rd_ready` are high, and the pads, ciphertext beats and read data taken
+then are dropped. The AES pipeline and the DRAM controller drop the rest of this engine's
+transfers at the core reset that ends test mode (section 8.2). The register bus is not gated.
+
+`scan_en` has no effect until the clear has been applied for two cycles, which is at the latest
+five `clk` cycles after `test_mode` rises. The scan interlock is cleared only by the core reset,
+so returning to functional operation needs a core reset, a key write and an initialization.
+`rst_n` must be asserted before the second rising `clk` edge after `test_mode` falls, because
+the port gates open at that edge and the flops behind them can hold shifted values. In `func`
+mode `scan_out` carries no meaning.

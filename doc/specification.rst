@@ -557,13 +557,16 @@ both ports free.
 ----------
 
 `rst_n` resets the core and `hresetn` the fabric side. Each is asserted asynchronously and
-released through a `mee_reset_sync` in its own domain. The core synchronizer has one release
-flop and one output flop for each unit, so that no single flop drives the reset of the whole
-die, and every output flop asserts and releases on the same edges. All other flops reset
-synchronously,
-because no ASAP7 scan flop has an asynchronous reset. Every valid and ready of a port is the
-AND of a flop and the synchronized reset, so it drops in the cycle the reset arrives. What each
-reset does alone and its minimum length are given in the interface specification.
+released through a `mee_reset_sync` in its own domain. The fabric synchronizer has two flops
+and releases on the second rising `hclk` edge after `hresetn` rises. The core synchronizer has
+a release flop, a second stage and one output flop for each unit, so that no single flop drives
+the reset of the whole die. The second stage lets a metastable release settle in one flop before
+it fans out, so every output flop asserts and releases on the same edges, and the core reset is
+released on the third rising `clk` edge after `rst_n` rises. All other flops reset
+synchronously, because no ASAP7 scan flop has an asynchronous reset. Every valid and ready of a
+port is the AND of a flop and the synchronized reset, so it drops in the cycle the reset
+arrives. What each reset does alone and its minimum length are given in the interface
+specification.
 
 8.4 Test modes
 --------------
@@ -579,12 +582,24 @@ Raising `test_mode` clears, through their D inputs, the hash key, the valid stat
 slots and of the sequencer, the return station, the lane accumulators and held pads, and the
 held AHB write data. The 512-bit block buffers keep their data, because it is counter and MAC
 data that DRAM holds in the clear and it cannot be used once its valid state is cleared. The test-mode
-synchronizer has one output flop for each unit that it clears, so that no single flop drives
-the clear of the whole die, and all copies change on the same edge. Scan flops take that clear
-only in capture, so `mee_test_ctrl` keeps the internal scan enable low until every copy of the
-clear has been applied for two cycles. The interlock opens within five core cycles
+synchronizer has one output flop for each unit that it clears or gates, so that no single flop
+drives the clear of the whole die, and all copies change on the same edge. Scan flops take that
+clear only in capture, so `mee_test_ctrl` keeps the internal scan enable low until every copy of
+the clear has been applied for two cycles. The interlock opens within five core cycles
 after `test_mode` rises, and shifting is possible from then on. It is cleared only by the core
 reset, so leaving test mode needs a core reset, a new key and a new initialization.
+
+Once the chains shift, the flops behind the ports on `clk` carry chain data, so the port outputs
+are gated by the clear as well. `sch_req_ready` and every valid of the `sch_`, `aes_` and `md_`
+ports are ANDed with the inverse of their unit's copy of the clear, in the same way as with the
+synchronized reset (section 8.3). No request is accepted, and no response, pad request, command
+or write beat is presented. The readies of the answer paths (`aes_pad_ready`, `aes_ct_ready` and
+`md_rd_ready`) are ORed with the clear instead and stay high, so the AES pipeline and the DRAM
+controller never wait on shifting flops, and what they deliver is dropped. The metadata port is
+not cleared. It takes a copy of its own for these gates, which also holds its commands and write
+beats in place. The test-mode synchronizer is not scanned, so the gates hold while the chains
+shift. With `test_mode` low every gate is inactive. The AHB-Lite port on `hclk` is not gated,
+because `STATUS` is read there in test mode.
 
 9. Floorplan
 ============

@@ -139,7 +139,9 @@ module mee_front #(
     integer e;
     integer k;
 
-    // Test mode holds the front end idle like a reset
+    // Test mode holds the front end idle like a reset. The port valids and the
+    // request ready are gated by it as well, because the flops behind them
+    // carry chain data while scan shifts.
     wire run_n = rst_n & ~test_clear;
 
     // ------------------------------------------------------------------------
@@ -205,7 +207,7 @@ module mee_front #(
     // Acceptance
     // ------------------------------------------------------------------------
 
-    assign sch_req_ready = req_ready_q & rst_n;
+    assign sch_req_ready = req_ready_q & run_n;
 
     // Local copies of the region and readiness, so the compare in the
     // accept cycle needs no wire from the register block. Each follows its
@@ -576,7 +578,7 @@ module mee_front #(
         end
     end
 
-    assign aes_preq_valid = preq_valid_q & rst_n;
+    assign aes_preq_valid = preq_valid_q & run_n;
     assign aes_preq_data  = preq_data_q;
     assign aes_preq_kind  = preq_kind_q;
     assign aes_preq_tag   = preq_tag_q;
@@ -590,7 +592,8 @@ module mee_front #(
     reg [5:0]  pad_in_tag;
     reg [55:0] pad_in_data;
 
-    assign aes_pad_ready = pad_ready_q & rst_n;
+    // Held high in test mode like the ciphertext ready. The pads are dropped.
+    assign aes_pad_ready = (pad_ready_q | test_clear) & rst_n;
 
     always @(posedge clk) begin
         if (!run_n) begin
@@ -626,6 +629,7 @@ module mee_front #(
         .clk               (clk),
         .rst_n             (rst_n),
         .run_n             (run_n),
+        .test_clear        (test_clear),
         .aes_ct_valid      (aes_ct_valid),
         .aes_ct_ready      (aes_ct_ready),
         .aes_ct_data       (aes_ct_data),
@@ -982,7 +986,7 @@ module mee_front #(
         end
     end
 
-    assign sch_rsp_valid = rsp_out_valid & rst_n;
+    assign sch_rsp_valid = rsp_out_valid & run_n;
     assign sch_rsp_id    = rsp_out_id;
     assign sch_rsp_pass  = rsp_out_pass;
 

@@ -8,6 +8,7 @@ module mee_front_lanes #(
     input  wire                      clk,
     input  wire                      rst_n,
     input  wire                      run_n,
+    input  wire                      test_clear,
 
     input  wire                      aes_ct_valid,
     output wire                      aes_ct_ready,
@@ -61,7 +62,9 @@ module mee_front_lanes #(
     reg [255:0] beat_data_q;
     reg         beat_last_q;
 
-    assign aes_ct_ready = ct_ready_q & rst_n;
+    // Held high in test mode, so the AES pipeline never waits on shifting scan
+    // flops. The beats taken then are dropped.
+    assign aes_ct_ready = (ct_ready_q | test_clear) & rst_n;
 
     wire ct_take = aes_ct_valid & aes_ct_ready;
 

@@ -8,6 +8,7 @@ module mee_md #(
     input  wire           clk,
     input  wire           rst_n,
     input  wire           port_rst_n,
+    input  wire           test_clear,
 
     input  wire [2:0]     client_valid,
     output wire [2:0]     client_ready,
@@ -142,7 +143,7 @@ module mee_md #(
     reg [39:0]          cmd_addr_q [0:CMD_DEPTH-1];
     reg [5:0]           cmd_tag_q  [0:CMD_DEPTH-1];
 
-    wire cmd_pop = (cmd_count != 2'd0) & md_cmd_ready & rst_n;
+    wire cmd_pop = (cmd_count != 2'd0) & md_cmd_ready & rst_n & ~test_clear;
 
     wire [1:0] cmd_base = cmd_count - {1'b0, cmd_pop};
 
@@ -185,7 +186,7 @@ module mee_md #(
         end
     end
 
-    assign md_cmd_valid = (cmd_count != 2'd0) & port_rst_n;
+    assign md_cmd_valid = (cmd_count != 2'd0) & port_rst_n & ~test_clear;
     assign md_cmd_write = cmd_write_q[0];
     assign md_cmd_addr  = cmd_addr_q[0];
     assign md_cmd_tag   = cmd_tag_q[0];
@@ -210,7 +211,7 @@ module mee_md #(
     reg [31:0]  out_strb;
     reg         out_last;
 
-    wire beat_pop  = out_valid & md_wd_ready & rst_n;
+    wire beat_pop  = out_valid & md_wd_ready & rst_n & ~test_clear;
     wire beat_push = accept & accept_write;
     wire out_load  = ~out_valid | beat_pop;
 
@@ -287,7 +288,7 @@ module mee_md #(
         end
     end
 
-    assign md_wd_valid = out_valid & port_rst_n;
+    assign md_wd_valid = out_valid & port_rst_n & ~test_clear;
     assign md_wd_data  = out_data;
     assign md_wd_strb  = out_strb;
     assign md_wd_last  = out_last;
@@ -304,7 +305,9 @@ module mee_md #(
     reg         low_load;
     reg [255:0] low_half_q;
 
-    assign md_rd_ready = rd_ready_q & port_rst_n;
+    // Held high in test mode, so the DRAM controller never waits on shifting
+    // scan flops. The returns taken then are dropped.
+    assign md_rd_ready = (rd_ready_q | test_clear) & port_rst_n;
 
     wire rd_take = md_rd_valid & md_rd_ready;
 

@@ -75,7 +75,7 @@ module skikda_mee #(
     // and one for the metadata port's valid and ready gates alone
     wire [8:0] core_rst_n;
     wire       fabric_rst_n;
-    wire [6:0] test_clear;
+    wire [7:0] test_clear;
     wire       scan_enable_int;
 
     mee_reset_sync #(
@@ -92,10 +92,10 @@ module skikda_mee #(
         .rst_n_out  (fabric_rst_n)
     );
 
-    // one test clear copy per unit: csr, xbar, lanes, front, walk, wb, and
-    // the interlock's own
+    // one test clear copy per unit: csr, xbar, lanes, front, walk, wb, the
+    // interlock's own, and the metadata port's gates
     mee_test_ctrl #(
-        .COPIES           (7)
+        .COPIES           (8)
     ) u_test (
         .clk              (clk),
         .rst_n            (core_rst_n[0]),
@@ -235,6 +235,7 @@ module skikda_mee #(
         .clk              (clk),
         .rst_n            (core_rst_n[3]),
         .port_rst_n       (core_rst_n[8]),
+        .test_clear       (test_clear[7]),
         .client_valid     (mdc_cmd_valid),
         .client_ready     (mdc_cmd_ready),
         .client_write     (mdc_cmd_write),
