@@ -38,8 +38,32 @@ hierarchy -check -top $design_name
 chtype -map ICGx1_ASAP7_75t_R $clock_gate
 
 # Generic synthesis
-synth -top $design_name -flatten -noabc -extra-map $adder_map
-opt -purge
+# The stock script is written out so that every pass keeps don't-care
+# state. A flop with no reset value is free after power-up, so it is never
+# tied to a constant, merged with a twin or moved into a memory read port,
+# and state machines keep their encoding. Every RTL register then keeps a
+# partner of its own name for the rtl check.
+yosys proc
+flatten
+opt_expr -keepdc
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap -nordff
+opt_clean
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap -map +/techmap.v -map $adder_map
+opt -fast -keepdc
+opt -purge -keepdc
 
 # Register names
 splitnets
