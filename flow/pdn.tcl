@@ -63,9 +63,15 @@ pdngen
 
 # ---------------------------------------------------------------- M7 stubs
 # Keep M7 only where an M8 strap of the same net lies above it, and drop
-# the M6-to-M7 vias that lose their landing.
+# the M6-to-M7 vias that lose their landing. Each stub runs 24 nm past the
+# strap's edges, since the deck wants V7 enclosed by 11 nm of M7 at both
+# ends (V7.M7.EN.1) and the outermost vias sit at the strap's edge.
+set m7_stub_extension 0.024
+
 proc m7_stubs {} {
+    global m7_stub_extension
     set block [ord::get_db_block]
+    set step  [expr {round($m7_stub_extension * [$block getDbUnitsPerMicron])}]
     set kept    0
     set removed 0
     foreach net [$block getNets] {
@@ -89,8 +95,8 @@ proc m7_stubs {} {
                 foreach span $m8_boxes {
                     lassign $span low high
                     if {$high > [$box yMin] && $low < [$box yMax]} {
-                        lappend stubs [list [$box xMin] [expr {max($low, [$box yMin])}] \
-                            [$box xMax] [expr {min($high, [$box yMax])}]]
+                        lappend stubs [list [$box xMin] [expr {max($low - $step, [$box yMin])}] \
+                            [$box xMax] [expr {min($high + $step, [$box yMax])}]]
                     }
                 }
                 odb::dbSBox_destroy $box

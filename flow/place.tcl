@@ -29,7 +29,11 @@ foreach tie [list $tie_low $tie_high] {
 # ---------------------------------------------------------------- global placement
 # Synthesis buffers go, so that repair sizes the nets on placed wires
 remove_buffers
-global_placement -timing_driven -density $place_density \
+
+# Routability mode spreads the crowded east column: a trial on the first
+# pass's netlist cut a ten-iteration global route's overflow from 565 to 449
+# with the same placed slack.
+global_placement -timing_driven -routability_driven -density $place_density \
     -pad_left $pad_left -pad_right $pad_right
 
 # ---------------------------------------------------------------- scan chains

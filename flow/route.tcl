@@ -19,11 +19,8 @@ read_sdc $sdc_func
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 
 # ---------------------------------------------------------------- detailed route
-# The first routed pass (route-1, 64 iterations allowed) had 7 violations
-# after iteration 16 and still 4 to 8 from iteration 21 to 53, where its
-# stubborn-tile iterations took up to 20 minutes each. Routing stops after 20
-# iterations and leaves what remains to the DRC report and sign-off.
-set route_end_iteration 20
+# Routing stops after route_end_iteration and leaves what remains to the
+# DRC report and sign-off.
 detailed_route \
     -droute_end_iter      $route_end_iteration \
     -output_drc           $out_dir/drc.rpt \

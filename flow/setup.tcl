@@ -136,7 +136,10 @@ set min_signal_layer  M2
 set max_signal_layer  M7
 set min_clock_layer   M4
 set route_adjustments {M2 0.45 M3 0.30 M4 0.25 M5 0.10 M6 0.10 M7 0.25}
-set route_end_iteration 64
+# The first routed pass (route-1, 64 iterations allowed) had 7 violations
+# after iteration 16 and still 4 to 8 from iteration 21 to 53, where its
+# stubborn-tile iterations took up to 20 minutes each.
+set route_end_iteration 20
 set reserved_layer    M7
 set reserved_every    3
 set reserved_first    0.016
