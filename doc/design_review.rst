@@ -117,6 +117,8 @@ from the second. The findings are given in the following table, with the bench r
        225 key flops read out as zero after `test_mode` rises, and a netlist copy that holds
        them in test mode fails the comparison. The gate-level csr run shows that the port
        valids carry chain data while `scan_en` shifts, which the finding does not cover.
+       Commit a0148ba gates every clk-domain valid and ready with the test clear; no netlist
+       of it has been simulated yet.
    * - R15
      - Recomputed bottom up, four lanes land near 62,500 cells, so the rule of the nearest
        50,000 picks fewer lanes.
@@ -152,7 +154,8 @@ from the second. The findings are given in the following table, with the bench r
        the 1,018 overflow lie in that column, in the band, because the east banks' logic is
        placed about 50 um west of its mouth. Still open. On the routed block (run route-2) the
        router's seven violations lie at the west edge of bank 1's west data macro, and the
-       detours round that column cost most of the setup slack.
+       detours round that column cost most of the setup slack. The second pass places in
+       routability-driven mode (run place-6); its global route has not run to the end.
    * - R19
      - The west banks' returns and write data, about 1,500 wires, cross the lanes through the
        lanes' own XOR wiring.

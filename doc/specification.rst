@@ -662,6 +662,10 @@ core area                                       72,333.1 um2
 starting utilization                            52.2%
 =============================================== ==============
 
+Commit a0148ba changed the RTL for two failing sign-off checks (sections 8.3 and 8.4), and the
+synthesis script keeps don't-care state since commit c7cfea7. The design then synthesizes to
+141,381 cells and 35,310.3 um2 of cells and macros, and starts at 52.4% in the same outline.
+
 9.2 Arrangement
 ---------------
 

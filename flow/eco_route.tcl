@@ -88,11 +88,8 @@ global_route -congestion_iterations 12 -allow_congestion \
     -congestion_report_file $out_dir/congestion.rpt -verbose
 
 # ---------------------------------------------------------------- detailed route
-# The route stage's stubborn tiles took up to 20 minutes an iteration
-# (route-1), so an ECO round stops after 20 as well.
-set eco_route_iterations 20
 detailed_route \
-    -droute_end_iter      $eco_route_iterations \
+    -droute_end_iter      $route_end_iteration \
     -output_drc           $out_dir/drc.rpt \
     -verbose              1
 check_antennas -report_file $out_dir/antenna.rpt
