@@ -99,25 +99,25 @@ $(BUILD)/groute/$(DESIGN).odb: $(BUILD)/groute/inputs.sha256
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
 	$(OPENROAD) -log $(BUILD)/route/route.log flow/route.tcl
 
-$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256
-	ECO_MODE=func $(OPENROAD) -log $(BUILD)/eco/eco.log flow/eco.tcl
-	rm -f $(BUILD)/eco/access_pins.txt
+# An ECO round repairs in one session and routes in another. Pins that the
+# router finds without access (DRT-1231) are collected from its log, and
+# their nets are routed again on the next of up to three attempts.
+define eco_round
+	ECO_MODE=$(1) $(OPENROAD) -log $(BUILD)/$(2)/eco.log flow/eco.tcl
+	rm -f $(BUILD)/$(2)/access_pins.txt
 	for attempt in 1 2 3; do \
-	    ECO_MODE=func $(OPENROAD) -log $(BUILD)/eco/eco_route.log flow/eco_route.tcl && exit 0; \
-	    grep -q DRT-1231 $(BUILD)/eco/eco_route.log || exit 1; \
-	    grep -o 'Pin [^ ]* does not have access point' $(BUILD)/eco/eco_route.log \
-	        | cut -d' ' -f2 >> $(BUILD)/eco/access_pins.txt; \
+	    ECO_MODE=$(1) $(OPENROAD) -log $(BUILD)/$(2)/eco_route.log flow/eco_route.tcl && exit 0; \
+	    grep -q DRT-1231 $(BUILD)/$(2)/eco_route.log || exit 1; \
+	    grep -o 'Pin [^ ]* does not have access point' $(BUILD)/$(2)/eco_route.log \
+	        | cut -d' ' -f2 >> $(BUILD)/$(2)/access_pins.txt; \
 	done; exit 1
+endef
+
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256
+	$(call eco_round,func,eco)
 
 $(BUILD)/eco_shift/$(DESIGN).odb: $(BUILD)/eco_shift/inputs.sha256
-	ECO_MODE=shift $(OPENROAD) -log $(BUILD)/eco_shift/eco.log flow/eco.tcl
-	rm -f $(BUILD)/eco_shift/access_pins.txt
-	for attempt in 1 2 3; do \
-	    ECO_MODE=shift $(OPENROAD) -log $(BUILD)/eco_shift/eco_route.log flow/eco_route.tcl && exit 0; \
-	    grep -q DRT-1231 $(BUILD)/eco_shift/eco_route.log || exit 1; \
-	    grep -o 'Pin [^ ]* does not have access point' $(BUILD)/eco_shift/eco_route.log \
-	        | cut -d' ' -f2 >> $(BUILD)/eco_shift/access_pins.txt; \
-	done; exit 1
+	$(call eco_round,shift,eco_shift)
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha256
 	$(OPENROAD) -log $(BUILD)/final/final.log flow/finish.tcl
