@@ -23,7 +23,7 @@ groute-3,cts-6 database; M5 and M6 at 0.10; 12 extra iterations; no repair (stop
 route-2,groute-3 database; at most 20 router iterations; 14 threads; extracted at SS,route,-516.2,-1116716.4,,,7,
 place-rd-trial,place-5 inputs with routability-driven global placement (trial; ten-iteration global route after it),place,-112.8,-16075.1,,449,,
 eco-trial,route-2 database; repair part of the ECO stage only (no legalization or routing); estimated wires for changed nets,eco,-140.1,-200436.6,-23.2,,,
-eco-1,route-2 database; flow of commit dccad0a; repair on extracted wires (changed nets estimated); hclk chain of 14 BUFx4; before routing its changes,eco,-140.1,-200128.8,-23.2,553,,
+eco-1,route-2 database; flow of commit dccad0a; repair on extracted wires (changed nets estimated); hclk chain of 14 BUFx4; before routing its changes,eco,-140.1,-200128.8,-23.2,496,,
 synth-8,RTL of commit a0148ba; synthesis keeping don't-care state (c7cfea7); 141381 cells,synth,,,,,,35310
 place-6,netlist of synth-8; routability-driven global placement; ideal clocks,place,-48.3,-1009.5,13.2,,,
 cts-7,place-6 database; setup repair then hold repair,cts,-85.5,-14158.3,1.3,,,

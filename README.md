@@ -32,7 +32,7 @@ ended (section State). No figure here is signed off.
 | SLVT share | at most 25% of cells | 1.04% of 171,990 cells in the first pass's final database (project's check); the ECO round swapped 2,719 cells to SLVT | met |
 | scan | 16 chains within 10% | 16 chains of 1,678 to 1,679 flops in the first pass's final netlist, all flushed by the project's shift simulation with the 225 key flops read as zero after `test_mode`; 1,690 to 1,691 flops placed in the second pass | met |
 | static IR drop | at most 3% per rail | VDD 3.43% (24 mV) at bank 1's tag macro (first pass, sign-off `ir`) | missed |
-| global route | no overflow | first pass 1,018 (`groute-3`); the ECO round's global route 553 | missed |
+| global route | no overflow | first pass 1,018 (`groute-3`); the ECO round's global route 496 (`runs/eco-first.rst`) | missed |
 | detailed route, DRC, LVS | clean | first pass: 7 router violations (`route-2`), sign-off `drc` fails rule V7.M7.EN.1 at the grid's stub ends (100 markers on the 161 windows checked), `lvs` finds the router's 3 shorts; the stub ends are mended in the ECO round and in the grid script | missed |
 | reserved M7 tracks | no block wire, pin or supply shape | 27,053 M7 shapes of the first pass's final database clear of the 1,772 reserved tracks (project's check) | met |
 | clock tree, SS | skew and insertion written down | first pass `clk` 431.0 to 583.1 ps, skew 152.1 ps; `hclk` 136.2 to 144.3 ps before its ECO chain | written down |
