@@ -97,8 +97,10 @@ iteration violations note
 2         -          at 40% with 5,074 after 20 minutes
 ========= ========== ============================================
 
-The run had not ended when this record was written and ended with the session, so the round
-has no routed database, no extracted timing and no sign-off figures yet. Its repaired
+Iteration 2 stood at 40% for 20 minutes on stubborn tiles, as route-1's later iterations did,
+and the run was stopped there, since it could not end with its extraction in this session and
+the second pass's global route needed the memory. The round therefore has no routed database,
+no extracted timing and no sign-off figures yet. Its repaired
 checkpoint, the cell list and the pins without access stay in the build folder for the next
 attempt.
 

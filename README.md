@@ -14,7 +14,8 @@ Two passes stand in this table. The first full pass took the RTL of commit 765a5
 synthesis script of commit f9a1cfe, through runs `synth-7`, `place-5`, `cts-6`, `groute-3` and
 `route-2` to GDS with the flow of commit 03017fb, and `signoff run` judged it in both modes
 (`runs/full-pass.rst`). Its first ECO round (`runs/eco-first.rst`, flow of commit dccad0a)
-repaired that routed database; its routing had not ended when this was written. The second
+repaired that routed database; its routing was stopped in the detailed router's third
+iteration, after 99,360 and 5,804 violations. The second
 pass runs the current RTL, synthesis script and flow (commit e25cea8 and later) and has reached
 the clock tree (runs `synth-8`, `place-6`, `cts-7`). Bench, mutant and coverage figures come
 from the current RTL. `runs/signoff.csv` is not written, because no whole sign-off run has
@@ -69,8 +70,9 @@ figure and in `runs/full-pass.rst`. A second whole sign-off run on the same data
 every reported figure and was stopped after 2 hours 41 minutes, before its routing, IR, LVS,
 clock and record checks, to give the ECO round's router the memory it needs. The ECO round's
 repair brought setup at SS from -516.2 to -140.1 ps on extracted wires; the routing of its
-changes was killed twice for memory and stopped twice on pins without access, and had not
-ended when this was written. The second pass, with the RTL and flow changes above and
+changes was killed twice for memory, stopped twice on pins without access, and stopped in the
+detailed router's third iteration (5,804 violations after the second), so the round has no
+routed database yet. The second pass, with the RTL and flow changes above and
 routability-driven placement, has reached the clock tree; its global route was stopped twice
 to free memory for the ECO round. `make signoff` has not run from a clean checkout. The block
 is not signed off.
