@@ -27,3 +27,4 @@ eco-1,route-2 database; flow of commit dccad0a; repair on extracted wires (chang
 synth-8,RTL of commit a0148ba; synthesis keeping don't-care state (c7cfea7); 141381 cells,synth,,,,,,35310
 place-6,netlist of synth-8; routability-driven global placement; ideal clocks,place,-48.3,-1009.5,13.2,,,
 cts-7,place-6 database; setup repair then hold repair,cts,-85.5,-14158.3,1.3,,,
+groute-4,cts-7 database; 12 extra iterations with congestion allowed; no repair,groute,,,,539,,

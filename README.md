@@ -33,7 +33,7 @@ ended (section State). No figure here is signed off.
 | SLVT share | at most 25% of cells | 1.04% of 171,990 cells in the first pass's final database (project's check); the ECO round swapped 2,719 cells to SLVT | met |
 | scan | 16 chains within 10% | 16 chains of 1,678 to 1,679 flops in the first pass's final netlist, all flushed by the project's shift simulation with the 225 key flops read as zero after `test_mode`; 1,690 to 1,691 flops placed in the second pass | met |
 | static IR drop | at most 3% per rail | VDD 3.43% (24 mV) at bank 1's tag macro (first pass, sign-off `ir`) | missed |
-| global route | no overflow | first pass 1,018 (`groute-3`); the ECO round's global route 496 (`runs/eco-first.rst`) | missed |
+| global route | no overflow | first pass 1,018 (`groute-3`); the ECO round's global route 496 (`runs/eco-first.rst`); second pass 539 (`groute-4`: M4 294, M6 130, M2 100) | missed |
 | detailed route, DRC, LVS | clean | first pass: 7 router violations (`route-2`), sign-off `drc` fails rule V7.M7.EN.1 at the grid's stub ends (100 markers on the 161 windows checked), `lvs` finds the router's 3 shorts; the stub ends are mended in the ECO round and in the grid script | missed |
 | reserved M7 tracks | no block wire, pin or supply shape | 27,053 M7 shapes of the first pass's final database clear of the 1,772 reserved tracks (project's check) | met |
 | clock tree, SS | skew and insertion written down | first pass `clk` 431.0 to 583.1 ps, skew 152.1 ps; `hclk` 136.2 to 144.3 ps before its ECO chain | written down |
@@ -73,8 +73,8 @@ repair brought setup at SS from -516.2 to -140.1 ps on extracted wires; the rout
 changes was killed twice for memory, stopped twice on pins without access, and stopped in the
 detailed router's third iteration (5,804 violations after the second), so the round has no
 routed database yet. The second pass, with the RTL and flow changes above and
-routability-driven placement, has reached the clock tree; its global route was stopped twice
-to free memory for the ECO round. `make signoff` has not run from a clean checkout. The block
+routability-driven placement, has reached global routing (`groute-4`, 539 overflow against the first pass's 1,018), after
+two earlier global routes were stopped to free memory for the ECO round. `make signoff` has not run from a clean checkout. The block
 is not signed off.
 
 Known weaknesses, found by tests, probes or reading, and not yet mended:
