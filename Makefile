@@ -8,9 +8,10 @@ HASH_LANES  ?= 2
 FLOW_HOME   ?= /opt/orfs/flow
 LIB_DIR     ?= build/lib
 
-# The final stage takes the routed database, or with FINAL_FROM=eco the one
-# that the timing ECO has repaired.
-FINAL_FROM  ?= route
+# The final stage takes the first ECO round's database, or with
+# FINAL_FROM=route the routed one, or with FINAL_FROM=eco_shift the second
+# round's.
+FINAL_FROM  ?= eco
 export BUILD HASH_LANES FLOW_HOME LIB_DIR FINAL_FROM
 
 YOSYS       ?= yosys
@@ -99,11 +100,14 @@ $(BUILD)/groute/$(DESIGN).odb: $(BUILD)/groute/inputs.sha256
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
 	$(OPENROAD) -log $(BUILD)/route/route.log flow/route.tcl
 
-# An ECO round repairs in one session and routes in another. Pins that the
-# router finds without access (DRT-1231) are collected from its log, and
-# their nets are routed again on the next of up to three attempts.
+# An ECO round repairs in one session and routes in another. The first
+# round also repairs hold in shift mode, in a session of its own between
+# the two, so that one routing serves both modes. Pins that the router finds
+# without access (DRT-1231) are collected from its log, and their nets are
+# routed again on the next of up to three attempts.
 define eco_round
 	ECO_MODE=$(1) $(OPENROAD) -log $(BUILD)/$(2)/eco.log flow/eco.tcl
+	$(if $(3),ECO_MODE=$(3) $(OPENROAD) -log $(BUILD)/$(2)/eco_$(3).log flow/eco.tcl)
 	rm -f $(BUILD)/$(2)/access_pins.txt
 	for attempt in 1 2 3; do \
 	    ECO_MODE=$(1) $(OPENROAD) -log $(BUILD)/$(2)/eco_route.log flow/eco_route.tcl && exit 0; \
@@ -114,7 +118,7 @@ define eco_round
 endef
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256
-	$(call eco_round,func,eco)
+	$(call eco_round,func,eco,shift_hold)
 
 $(BUILD)/eco_shift/$(DESIGN).odb: $(BUILD)/eco_shift/inputs.sha256
 	$(call eco_round,shift,eco_shift)

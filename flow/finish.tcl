@@ -4,7 +4,7 @@
 
 source flow/setup.tcl
 
-set in_dir  $build_dir/[env_or FINAL_FROM route]
+set in_dir  $build_dir/[env_or FINAL_FROM eco]
 set out_dir [stage_dir final]
 set_thread_count $thread_count
 
