@@ -121,7 +121,13 @@ from the second. The findings are given in the following table, with the bench r
        second pass's final netlist the scan shift simulation's port test finds all eight
        gated outputs leaving their test-mode values (6,923 misses in 3,446 shift edges),
        because the synchronizer's output copies sat on chains; the flow of commit a6350cb
-       leaves them unscanned, and no netlist of that flow has been simulated yet.
+       leaves them unscanned, and on the third pass's tree-stage netlist (run `cts-8`) the
+       port test holds all eight outputs on all 3,444 shift edges. Sign-off's gate-level
+       csr run on the netlist of run `cts-9` still failed: its register read of `STATUS`
+       came while `scan_en` shifted the register block's flops and ended with an error
+       response. The bench now reads `STATUS` in test mode before the chains shift, and
+       specification 8.4 and interface section 9 say that register transfers have no defined
+       answer once they have shifted.
    * - R15
      - Recomputed bottom up, four lanes land near 62,500 cells, so the rule of the nearest
        50,000 picks fewer lanes.

@@ -478,7 +478,10 @@ the `sch_`, `aes_` and `md_` ports are low, so no response, pad request, command
 is presented, and a write whose first beat was taken is left unfinished. `aes_pad_ready`,
 `aes_ct_ready` and `md_rd_ready` are high, and the pads, ciphertext beats and read data taken
 then are dropped. The AES pipeline and the DRAM controller drop the rest of this engine's
-transfers at the core reset that ends test mode (section 8.2). The register bus is not gated.
+transfers at the core reset that ends test mode (section 8.2). The register bus is not gated:
+`STATUS` is read in test mode before `scan_en` first rises. Once the chains have shifted, the
+register block's flops hold chain data, and register transfers have no defined answer until the
+core reset and the register writes that end test mode.
 
 `scan_en` has no effect until the clear has been applied for two cycles, which is at the latest
 five `clk` cycles after `test_mode` rises. The scan interlock is cleared only by the core reset,

@@ -617,7 +617,10 @@ controller never wait on shifting flops, and what they deliver is dropped. The m
 not cleared. It takes a copy of its own for these gates, which also holds its commands and write
 beats in place. The test-mode synchronizer is not scanned, so the gates hold while the chains
 shift. With `test_mode` low every gate is inactive. The AHB-Lite port on `hclk` is not gated,
-because `STATUS` is read there in test mode.
+because `STATUS` is read there in test mode, before the chains shift. Once `scan_en` has
+shifted them, the register block's flops carry chain data like every other scanned flop, and
+register reads have no defined answer until the resets and the new configuration that end test
+mode.
 
 9. Floorplan
 ============

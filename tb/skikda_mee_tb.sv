@@ -2292,16 +2292,18 @@ module skikda_mee_tb;
         join
         recover_after_core_reset("both resets in a transfer");
 
-        // test mode clears the key and holds the request port, also while scan_en shifts
+        // test mode clears the key and holds the request port, also while scan_en shifts.
+        // STATUS is read before the chains shift: from then on the register block's flops
+        // carry chain data in a scanned netlist (specification 8.4).
         begin
             int accepted_before;
             test_mode = 1;
             repeat (10) @(posedge clk);
             accepted_before = u_sched.accepted_count;
+            csr_read(CSR_STATUS, value);
             issue_unchecked(line_address(30'h5), 0);
             scan_toggle = 1;
             repeat (40) @(posedge clk);
-            csr_read(CSR_STATUS, value);
             board.expect_true(value[0] == 1'b0 && u_sched.accepted_count == accepted_before, "test mode",
                               $sformatf("STATUS %h, %0d requests accepted", value,
                               u_sched.accepted_count - accepted_before));
