@@ -41,3 +41,7 @@ groute-nocrit-trial,cts-8 database; groute-6a without critical-net precedence an
 cts-9,place-7 database; flow of commit ef12af2 (scan enable buffered after the clock-gate split); hclk chain of 12 BUFx4; 6933 hold buffers; no slew or capacitance violator in the stage report,cts,-83.9,-11912.5,1.1,,,
 groute-6,cts-8 database; flow of commit 815606e; route identical to groute-6a (864 overflow); stopped in setup repair at -276.8 ps for time; unrepaired database kept,groute,-488.0,-461822.6,-56.9,864,,
 groute-7,cts-9 database; flow of commit 815606e; stopped in the seventh extra global-route iteration for time; no database,groute,,,,,,
+ir-tag-straps-probe,route-3 final database with M5 supply straps at a 1.35 um pitch over the four tag macros (ECO procedure of commit 574931c); sign-off's VDD drop script rerun on it in a scratch folder (not sign-off): 2.07% (14.5 mV) at bank 1's tag macro against 3.43%,ir,,,,,,
+gatesim-cts9-probe,sign-off gatesim on a netlist of the cts-9 database (scratch configuration; not sign-off): final/test=csr failed from all four starts (STATUS read while scan_en shifted); with the bench of commit 786d92d all 24 items pass,gatesim,,,,,,
+eco-trial-8,route-3 database; flow of commit 574931c; repair sessions only (functional round then shift-hold pass; changes not routed); 4 threads; extracted wires with changed nets estimated; 913 slew or capacitance pins left (split-gate enables of the second pass); shift hold -48.9 to +2.0 ps with 53 buffers,eco,-31.8,-6438.6,-14.9,,,
+groute-8,cts-9 database; flow of commit 815606e; 12 extra iterations (47 min); setup repair on global-route parasitics of 821 of 8212 endpoints (-480.0 to -204.9 ps in the resizer's last line) then bounded incremental route; 4 threads; stage report after the incremental route,groute,-258.5,-360185.8,-101.7,805,,41949

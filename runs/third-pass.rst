@@ -3,9 +3,10 @@ Third full pass
 ==============================
 
 The third pass takes the RTL of commit aebd153, the synthesis script of commit c7cfea7 and the
-flow of commits a6350cb and 815606e from synthesis, inside the outline frozen with the first
-pass. Setup is timed at SS and hold at FF, with 5% derates and 27 ps of setup uncertainty. It
-has reached global routing. The stages so far are given in the following table.
+flow of commits a6350cb, 815606e and ef12af2 from synthesis, inside the outline frozen with the
+first pass. Setup is timed at SS and hold at FF, with 5% derates and 27 ps of setup uncertainty.
+It has been globally routed (run groute-8), and its detailed routing (run route-4) was started
+on that database. The stages so far are given in the following table.
 
 ============ ============================================ ========== =========== ========== ========
 run          stage                                        WNS (ps)   TNS (ns)    hold (ps)  overflow
@@ -16,11 +17,12 @@ cts-8        clock tree, hclk chain, setup then hold      -79.8      -11.43     
 cts-9        cts-8 with the enable buffered after split   -83.9      -11.91      +1.1       -
 groute-6a    global route, global-route parasitics        -488.0     -461.8      -56.9      864
 groute-6a    after setup repair on those parasitics       -276.7     -312.2      -          -
+groute-8     global route of cts-9, repair, incremental   -258.5     -360.2      -101.7     805
 ============ ============================================ ========== =========== ========== ========
 
 The groute-6a repair row is the resizer's own last line. The stage's database was not written
 (section 4). Runs groute-6 and groute-7 repeated the stage with the flow of commit 815606e and
-were stopped before they ended.
+were stopped before they ended. Run groute-8 is the whole stage on cts-9 (section 4.1).
 
 1. Changes against the second pass
 ==================================
@@ -73,8 +75,8 @@ On a netlist written from the cts-8 database it passes::
     broken copy: chain 0 length 1689: 34 of 65 pattern bits wrong
     held-key copy: key       225 flops, 0 unknown, 225 not cleared after 5 cycles of test_mode
 
-Sign-off's `gatesim` has not yet run on a netlist of this flow, because that needs the final
-database.
+Sign-off's `gatesim` has not run on a final netlist of this flow. On the cts-9 netlist it
+passes with the bench of commit 786d92d (section 5).
 
 3. Placement and clock tree
 ===========================
@@ -138,9 +140,72 @@ groute-6a (864 overflow, -488.0 ps). It was stopped for time in setup repair at 
 with its unrepaired database kept. Run groute-7 on cts-9 was stopped at the same moment in
 its seventh extra iteration, without a database.
 
-5. Not yet run
+4.1 Run groute-8
+----------------
+
+Run groute-8 took cts-9 through the stage of commit 815606e with 4 threads. Global routing
+took 47 minutes and left 805 overflow (M4 417, M6 253, M2 116, M5 8, M3 6, M7 5), with the
+same hotspot as groute-6a: the 10 um bins with most overflow lie between x = 170 and 220 um and
+y = 110 and 190 um, and the named nets there are again the root store's (827 mentions) and bank
+0's (449). On global-route parasitics WNS was -480.0 ps. Setup repair took the worst tenth of
+8,212 failing endpoints in about 40 minutes::
+
+    Iter   | Removed | Resized | Inserted | Cloned |  Pin  |   Area   |    WNS   |   StTNS    |   EnTNS    |  Viol
+        0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -479.978 |   -72647.8 |  -668545.5 |   8212
+     final |       3 |    2072 |      247 |     53 |   147 |    +0.1% | -204.876 |   -39971.0 |  -353227.0 |   6559
+
+The bounded incremental route then ended in a few minutes (`Global routing finished with
+congestion`), and the stage's report on the result reads -258.5 ps, TNS -360.2 ns and hold
+-101.7 ps, at 58% utilization. Detailed routing was started on this database although the
+overflow is not cleared and timing is far from met: the second pass's router cleared 539
+overflow without a violation, and the ECO stage, whose repair sessions took the second pass's
+routed database from -573.6 ps to -31.8 ps (run eco-trial-8, changes not routed), is where the
+remaining setup is meant to go. The hotspot is left for a later placement.
+
+5. Gate-level csr run on the tree-stage netlist
+===============================================
+
+Sign-off's `gatesim` ran on a netlist of the cts-9 database through a scratch configuration
+(run gatesim-cts9-probe, not sign-off). final/test=csr still failed from all four starts::
+
+    BENCH FAIL register read at cycle 16845: read of 008 ended with response 1
+
+The bench read `STATUS` in test mode while `scan_en` toggled, which shifts the register block's
+flops in a scanned netlist, so the transfer's state was chain data. The synthesized netlist has
+no chains, which is why it passed there. Commit 786d92d reads `STATUS` after the clear and
+before the chains shift, and specification 8.4 and interface section 9 now say that register
+transfers have no defined answer once the chains have shifted. With that bench, all 24 items
+of `gatesim` pass on the cts-9 netlist, and bench, coverage and mutants pass on the RTL with
+the same survivors.
+
+6. ECO stage
+============
+
+An ECO round routes its changes with a whole global route and a detailed route. Two rounds
+would take about five hours here, so since commit 574931c the first round also repairs nets
+slow on their routed wires (formerly the shift round's work) ahead of setup repair, then hold in
+`func`, and then, in a session of its own with the `shift` constraints, hold in shift mode,
+before one routing of all the changes. A trial of those repair sessions on the second pass's
+routed database (run eco-trial-8, 4 threads, 38 minutes) gave::
+
+    before         worst slack max -573.6   tns max -559412.3   worst slack min -71.5
+    slow nets      worst slack max -308.0   (1,022 nets repaired on placement estimates)
+    setup          worst slack max -31.8    tns max -6407.5
+    func hold      worst slack min -14.9    (2,534 buffers; RSZ-0064 on mdc_rd_data[464]_reg/D)
+    shift hold     worst slack min -48.9 -> +2.0 with 53 buffers
+
+The round also adds supply straps over the tag macros. Each of these macros is 6.08 um wide, so
+the grid's 5.4 um M5 pitch crosses it with one strap of each net, and the macro's whole current
+runs through that strap: the second pass's 3.43% static drop sat on bank 1's tag macro, and the
+other three tag macros were the next three worst points. M5 straps at a 1.35 um pitch over
+those macros, with vias to every M4 supply pin and every M6 strap of their net (26 straps, 444
+vias), brought a rerun of sign-off's own VDD script on the second pass's final database to
+2.07% (run ir-tag-straps-probe, scratch folder, not sign-off)::
+
+    Worstcase IR drop: 1.45e-02 V
+    Percentage drop  : 2.07 %
+
+7. Not yet run
 ==============
 
-Detailed routing, the ECO rounds, fill and GDS, and sign-off have not run on this pass.
-Detailed routing needs about 32 GB and could not run beside the whole sign-off run of the
-second pass, which held about 15 GB through this session.
+The ECO round, fill and GDS, and sign-off have not run on this pass.

@@ -25,14 +25,16 @@ pending rows had become stale (crossings, routing, goals and record passed); the
 open are slack, electrical, clocks, drc, ir, rtl and gatesim.
 
 The third pass (`runs/third-pass.rst`) takes the current RTL (commit aebd153) with the flow of
-commits a6350cb, 815606e and ef12af2, and has reached global routing (runs `synth-9`,
-`place-7`, `cts-8`, `groute-6a`, and `cts-9` with the scan enable buffered after the clock-gate
-split). Bench, mutant and coverage figures come from the current RTL. No figure here is signed
-off.
+commits a6350cb, 815606e and ef12af2 through runs `synth-9`, `place-7`, `cts-9` (the scan
+enable buffered after the clock-gate split) and `groute-8` (global route, setup repair on its
+parasitics and an incremental route), and its detailed routing (`route-4`) has started. Its ECO
+round takes the flow of commit 574931c, which routes the changes of both modes once and adds
+supply straps over the tag macros. Bench, mutant and coverage figures come from the current RTL
+and bench (commit 786d92d). No figure here is signed off.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 27 ps uncertainty | 0.909 ns, setup met | second pass, sign-off's `func` SS timing on the routed block: WNS -573.6 ps with 7,659 of 57,787 endpoints failing (TNS -561.4 ns), -358.3 ps at TT and -246.5 ps at FF (sign-off `slack`), against -48.3 ps placed, -85.5 ps after the tree and -412.1 ps at global route; a repair-only ECO probe on its extracted wires reached -53.8 ps (TNS -10.9 ns) before routing its changes (`eco-2-probe`); third pass -79.8 ps after the tree (`cts-8`), -488.0 ps at global route and -276.7 ps after setup repair on global-route parasitics (`groute-6a`, database not kept); first pass -516.2 ps at SS, -268.7 ps at TT, -135.6 ps at FF | missed |
+| core clock at SS, 5% OCV, 27 ps uncertainty | 0.909 ns, setup met | second pass, sign-off's `func` SS timing on the routed block: WNS -573.6 ps with 7,659 of 57,787 endpoints failing (TNS -561.4 ns), -358.3 ps at TT and -246.5 ps at FF (sign-off `slack`), against -48.3 ps placed, -85.5 ps after the tree and -412.1 ps at global route; a repair-only ECO probe on its extracted wires reached -53.8 ps (TNS -10.9 ns) before routing its changes (`eco-2-probe`); third pass -83.9 ps after the tree (`cts-9`), -480.0 ps at global route and -258.5 ps after setup repair on global-route parasitics and the incremental route (`groute-8`); the ECO round's repair sessions took the second pass's routed database to -31.8 ps with changed nets estimated (`eco-trial-8`, not routed); first pass -516.2 ps at SS, -268.7 ps at TT, -135.6 ps at FF | missed |
 | fabric clock | 2.0 ns | worst `hclk` setup slack +301.6 ps at SS on the second pass's routed block, +289.1 ps on the first (sign-off's `func` SS reports) | met, not signed off |
 | hold at FF | met | second pass: `func` FF -71.5 ps, 1,729 endpoints (-28.9 ns); `shift` FF -203.0 ps, 1,932 endpoints (-54.9 ns), from `hclk` to `clk` flops; first pass `func` FF -65.9 ps and `shift` FF -270.8 ps | missed |
 | throughput, `HASH_LANES` = 2 | at most 8 cycles a line per lane (one line every 4 cycles, 17.6 GB/s) | 2040 x 2 / 511 = 7.98 (`test=workload`) | met on RTL |
@@ -40,9 +42,9 @@ off.
 | size | about 50,000 cells; sign-off bar 150,000 cells | 141,381 cells, 27,062 flops, 14 macros (`synth-8`, sign-off `size` PASS on the second pass); 140,653 cells from the current RTL (`synth-9`); 165,059 placed cells (`place-6`), 165,391 (`place-7`) | bar met; planned size missed |
 | outline | 1.5 to 1, 52% starting utilization | die 340.20 x 226.80 um, core 331.56 x 218.16 um, frozen; 52.4% at the floorplan and 54.5% placed in the second pass | met |
 | SLVT share | at most 25% of cells | 1.77% of 171,736 cells in the second pass's final database (project's check) | met |
-| scan | 16 chains within 10% | third pass, netlist of the tree stage (`cts-8`): 16 chains of 1,689 to 1,690 flops flushed by the project's shift simulation, the 225 key flops read as zero after `test_mode`, and the eight gated port outputs held on all 3,444 shift edges; copies with a broken chain and with a held key rejected. The second pass's final netlist (1,690 to 1,691 flops) fails the port test on all eight outputs | met on the tree-stage netlist |
-| static IR drop | at most 3% per rail | VDD 3.43% (24 mV) at bank 1's tag macro on both passes (sign-off `ir`) | missed |
-| global route | no overflow | third pass 864 (`groute-6a`: M4 443, M6 272, M2 131); second pass 539 (`groute-5`: M4 294, M6 130, M2 100), 533 with resistance-aware layer choice (trial); first pass 1,018 | missed |
+| scan | 16 chains within 10% | third pass, netlist of the tree stage (`cts-8`): 16 chains of 1,689 to 1,690 flops flushed by the project's shift simulation, the 225 key flops read as zero after `test_mode`, and the eight gated port outputs held on all 3,444 shift edges; copies with a broken chain and with a held key rejected. The second pass's final netlist (1,690 to 1,691 flops) fails the port test on all eight outputs. Sign-off's `gatesim` passes all 24 items on the `cts-9` netlist with the bench of commit 786d92d (scratch configuration, `gatesim-cts9-probe`) | met on the tree-stage netlist |
+| static IR drop | at most 3% per rail | VDD 3.43% (24 mV) at bank 1's tag macro on both passes (sign-off `ir`); 2.07% with the ECO round's straps over the tag macros added to the second pass's final database (sign-off's drop script rerun in a scratch folder, `ir-tag-straps-probe`, not sign-off) | missed |
+| global route | no overflow | third pass 805 (`groute-8`: M4 417, M6 253, M2 116), 864 from `cts-8` (`groute-6a`); second pass 539 (`groute-5`: M4 294, M6 130, M2 100), 533 with resistance-aware layer choice (trial); first pass 1,018 | missed |
 | detailed route, DRC, LVS | clean | second pass: no router violation after 13 iterations (`route-3`); sign-off's `routing` and `lvs` pass; `drc` finds 4 markers of V7.M7.EN.1 at y = 6.75 um on the 161 of 805 windows it reads; first pass: 7 router violations, `drc` V7.M7.EN.1 (100 markers), `lvs` 3 shorts | router, routing check and LVS met, DRC open |
 | reserved M7 tracks | no block wire, pin or supply shape | 23,999 M7 shapes of the second pass's final database clear of the 1,772 reserved tracks (project's check) | met |
 | clock tree, SS | skew and insertion written down | second pass, routed and extracted: `clk` 462.3 to 576.0 ps over 26,976 sinks, skew 113.8 ps (first pass 152.1 ps); `hclk` 134.8 to 137.6 ps before an ECO chain (project's clock report); sign-off `clocks` on the second pass: port skew 46.1 ps against 45.45 ps (1 of 3,525 port registers) and clock slew 118.1 ps at TT against 60 ps (50 of 27,064 pins) | written down; sign-off `clocks` open |
@@ -86,11 +88,13 @@ banks' column, and the sequencer's high-fanout nets through it carry up to 427 p
 A repair-only ECO probe on its extracted wires reached -53.8 ps; routing those changes has not
 been tried on it. Its whole sign-off run ended with 18 checks passing, among them routing,
 lvs, crossings, equiv, power and grid, and with slack, electrical, clocks, drc, ir, rtl and
-gatesim open. Its netlist fails `gatesim` final/test=csr, whose cause (the test-clear copies
-on chains) the third pass's flow removes. The third pass (`runs/third-pass.rst`) has reached
-global routing with 864 overflow, now mostly under the root store's east macro, and -276.7 ps
-after setup repair on global-route parasitics; its detailed routing, ECO rounds, fill, GDS and
-sign-off have not run. `make signoff` has not run from a clean checkout: its stages take about ten
+gatesim open. Its netlist fails `gatesim` final/test=csr, for two causes: the test-clear
+copies on chains, which the third pass's flow removes, and a bench read of `STATUS` while the
+chains shifted, which commit 786d92d moves ahead of the shifting. The third pass
+(`runs/third-pass.rst`) has been globally routed with 805 overflow, mostly under the root store's
+east macro, and -258.5 ps after setup repair on global-route parasitics (`groute-8`); its
+detailed routing (`route-4`) has started, and its ECO round, fill, GDS and sign-off have not
+run. `make signoff` has not run from a clean checkout: its stages take about ten
 hours in all here (detailed routing about 2.5 hours and a whole sign-off run about 5.5 hours),
 and it has not been run end to end. The block is not signed off.
 
@@ -141,24 +145,27 @@ Known weaknesses, found by tests, probes or reading, and not yet mended:
   their placement estimate passes (5,285 pins against 147), so repair_design leaves them: the
   scan-enable branches to the split clock gates reach 2.18 ns. On the second pass the same
   branches reach 2.76 ns, with 4,299 pins over at `func` SS and 22 drivers over their
-  capacitance limit (sign-off's reports). The ECO's shift round opens only those nets to
-  repair on placement estimates with an 80 um wire limit; it has not run. The worst of them
+  capacitance limit (sign-off's reports). The first ECO round opens only those nets to repair
+  on placement estimates with an 80 um wire limit (since commit 574931c; formerly the shift
+  round's work); in the trial on the second pass it repaired 1,022 nets, and 912 pins over the
+  slew limit and one driver over its capacitance limit were left on estimates, 296 of them the
+  split gates' test-enable pins of that pass. The worst of them
   come from the tree stage itself: the split clock gates joined the scan enable's leaf nets
   after those were buffered, and on `cts-8` their test-enable pins already show up to 890 ps.
   Since commit ef12af2 the enable is buffered after the split, and run `cts-9` shows no slew or
   capacitance violator at the tree stage; no routed block has it yet.
-- The bench's csr run reads STATUS while `scan_en` still toggles in test mode. On a scanned
-  netlist the `hclk` bus flops then take chain data, so that read can pass only by chance;
-  the RTL gate of the port valids does not cover the register bus, which keeps working in
-  test mode. On both passes' netlists `gatesim` final/test=csr fails from all four starts:
-  during the 40 cycles of shifting the metadata port presents writes outside the metadata
-  region and the register read ends with an error response. The cause was found in the
-  netlist: synthesis names the test-mode synchronizer's eight output copies after the unit
+- `gatesim` final/test=csr failed on both earlier passes' netlists from all four starts, for
+  two causes. Synthesis names the test-mode synchronizer's eight output copies after the unit
   nets they drive (`u_md.test_clear_reg`, `u_csr.u_clear_sync.d[0]_reg` and the like), so the
-  scan swap's name pattern missed them and they sat on chains, against specification 8.4.
-  The scan shift simulation's port test, added for this, fails on the second pass's netlist on
-  all eight gated outputs. The flow leaves the copies unscanned since commit a6350cb; no
-  final netlist of it has been judged by `gatesim` yet.
+  scan swap's name pattern missed them and they sat on chains, against specification 8.4; the
+  metadata port then presented writes during shifting. The flow leaves them unscanned since
+  commit a6350cb, and the scan shift simulation's port test, added for this, fails on the
+  second pass's netlist and passes on the third pass's tree-stage netlist. The bench also read
+  `STATUS` while `scan_en` toggled in test mode, which on a scanned netlist shifts the register
+  block's flops, so the read ended with an error response even on the `cts-9` netlist. Since
+  commit 786d92d the bench reads it before the chains shift, and the specification says that
+  register transfers have no defined answer once the chains have shifted. No final netlist of
+  the current flow and bench has been judged by `gatesim` yet.
 - A bare `drt::check_drc` on the first pass's routed database found 45 markers (end-of-line
   keep-out, corner and metal spacing, minimum width) in a box of 15 x 60 um at bank 2's west
   channel, where the router's last iteration had reported none. Sign-off's `routing` check
@@ -172,10 +179,12 @@ Known weaknesses, found by tests, probes or reading, and not yet mended:
 - The detailed router needs about 32 GB on this design, beside which a whole sign-off run (19
   GB) does not fit in the machine's 48 GB.
 - Repair on global-route parasitics did not finish its first `repair_design` iteration in 17
-  minutes, so the global route stage runs only setup repair (45 minutes in `groute-6a`). Its
-  incremental route afterwards ran over 45 minutes without output, with the default 50
-  iterations and no congestion allowed, and was stopped; commit 815606e bounds it, and no run
-  of that stage has finished yet (groute-6 and groute-7 were stopped).
+  minutes, so the global route stage runs only setup repair (about 40 minutes). Its
+  incremental route afterwards ran over 45 minutes without output in `groute-6a`, with the
+  default 50 iterations and no congestion allowed, and was stopped; bounded since commit
+  815606e, it ended in a few minutes in `groute-8`.
+- The ECO round's functional hold repair left 14.9 ps at `mdc_rd_data[464]_reg/D` in the trial
+  on the second pass (RSZ-0064).
 - Every stage's content stamp includes `flow/setup.tcl`, so a change to any stage's setting
   reruns synthesis and every later stage. After such changes in the first pass the stamps of
   the unaffected stages were rewritten by hand, which the stamps cannot tell from a rerun. The
