@@ -84,7 +84,10 @@ global_connect
 # still has its wires, so only the touched nets are routed again. The
 # incremental global route, with the maze router's default iterations, had
 # not ended after 45 minutes on 13,792 touched nets in the first round.
-global_route -congestion_iterations 12 -allow_congestion \
+# Only the touched nets' guides are used, so three extra iterations serve,
+# against twelve in the global route stage, where each took 3.5 to 4
+# minutes (run groute-8).
+global_route -congestion_iterations 3 -allow_congestion \
     -congestion_report_file $out_dir/congestion.rpt -verbose
 
 # ---------------------------------------------------------------- detailed route
