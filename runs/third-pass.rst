@@ -162,6 +162,17 @@ overflow without a violation, and the ECO stage, whose repair sessions took the 
 routed database from -573.6 ps to -31.8 ps (run eco-trial-8, changes not routed), is where the
 remaining setup is meant to go. The hotspot is left for a later placement.
 
+Most nets named in the hotspot are gates' and buffers' nets, whose flat names tell nothing, so
+the 1,153 nets there whose pins spread over more than 60 um east to west were traced on groute-8's unrepaired
+database through up to eight cells each way to the first registers with a unit's name. About
+540 run from crossbar registers to the front end, and about 310 from the crossbar's 512-bit
+write-block register to the four banks and the root store. Flattening names that register
+after bank 0's `write_data` port (`u_xbar.u_bank0.write_data[*]_reg`), which is why the
+congestion reports name bank 0: it is the one register of the RTL (`mee_xbar`) that feeds every
+bank's `bank_write_data` and the root store, each at a corner or the north edge, and placement
+put it at (233, 111) um on average. The trace (`congestion-trace-8`) is a scratch script's
+reading of that database, not committed.
+
 5. Gate-level csr run on the tree-stage netlist
 ===============================================
 

@@ -140,7 +140,10 @@ Known weaknesses, found by tests, probes or reading, and not yet mended:
   choice in global routing changed neither (533 overflow, -419.1 ps), and critical-net
   precedence gave identical routes on both passes. In the third pass (`groute-6a`, 864
   overflow) the east column holds 173 and the band under the root store's east macro 612,
-  with the root store's nets and bank 0's write data named there.
+  with the root store's nets and bank 0's write data named there. Traced to their registers
+  (`congestion-trace-8`), the long nets there are the crossbar's returns to the front end
+  (about 540) and the crossbar's one 512-bit write-block register, which flattening names
+  after bank 0's port and which feeds all four banks and the root store (about 310).
 - Nets that the router sent round the congestion miss the slew limit on extracted wires while
   their placement estimate passes (5,285 pins against 147), so repair_design leaves them: the
   scan-enable branches to the split clock gates reach 2.18 ns. On the second pass the same
