@@ -5,8 +5,7 @@ Third full pass
 The third pass takes the RTL of commit aebd153, the synthesis script of commit c7cfea7 and the
 flow of commits a6350cb, 815606e and ef12af2 from synthesis, inside the outline frozen with the
 first pass. Setup is timed at SS and hold at FF, with 5% derates and 27 ps of setup uncertainty.
-It has been globally routed (run groute-8), and its detailed routing (run route-4) was started
-on that database. The stages so far are given in the following table.
+It has been globally routed (run groute-8) and detail-routed (run route-4). The stages so far are given in the following table.
 
 ============ ============================================ ========== =========== ========== ========
 run          stage                                        WNS (ps)   TNS (ns)    hold (ps)  overflow
@@ -18,6 +17,7 @@ cts-9        cts-8 with the enable buffered after split   -83.9      -11.91     
 groute-6a    global route, global-route parasitics        -488.0     -461.8      -56.9      864
 groute-6a    after setup repair on those parasitics       -276.7     -312.2      -          -
 groute-8     global route of cts-9, repair, incremental   -258.5     -360.2      -101.7     805
+route-4      detailed route of groute-8, extracted (SS)   -317.3     -827.9      -122.2 SS  -
 ============ ============================================ ========== =========== ========== ========
 
 The groute-6a repair row is the resizer's own last line. The stage's database was not written
@@ -216,7 +216,28 @@ vias), brought a rerun of sign-off's own VDD script on the second pass's final d
     Worstcase IR drop: 1.45e-02 V
     Percentage drop  : 2.07 %
 
-7. Not yet run
+7. Detailed route
+=================
+
+Run route-4 routed groute-8's database in 2 h 20 min with 14 threads (peak 31.7 GB). The
+router's violations fell from 78,153 after the first iteration to 613 after the fourth, stayed
+between 100 and 185 from the fifth to the twelfth, and ended at 12 after the twentieth and last
+iteration that the stage allows. All 12 lie between x = 212.0 and 212.7 um, along the east edge of the root
+store's east macro between y = 177 and 186 um, in the congestion hotspot: three M4 wires too
+close to the macro's obstruction, three M6 wires too close to grid straps, five shorts and one
+end-of-line spacing::
+
+    violation type: Short
+            srcs: net:_016236_ net:net35645
+            bbox = (212.6610, 181.7600) - (212.7710, 181.7920) on Layer M6
+
+On extracted wires with the SS libraries, setup is -317.3 ps (TNS -827.9 ns) and hold at SS
+-122.2 ps; the second pass's routed block read -573.6 ps. The worst path runs from the metadata
+port's `beat_space` register to a command address register through an AOI21x1 that drives 29.7
+fF with 378.5 ps of slew, the kind of slow net that the ECO round repairs first. The ECO's
+routing runs the detailed router again on the whole block, which also takes up these 12.
+
+8. Not yet run
 ==============
 
 The ECO round, fill and GDS, and sign-off have not run on this pass.

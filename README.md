@@ -27,14 +27,15 @@ open are slack, electrical, clocks, drc, ir, rtl and gatesim.
 The third pass (`runs/third-pass.rst`) takes the current RTL (commit aebd153) with the flow of
 commits a6350cb, 815606e and ef12af2 through runs `synth-9`, `place-7`, `cts-9` (the scan
 enable buffered after the clock-gate split) and `groute-8` (global route, setup repair on its
-parasitics and an incremental route), and its detailed routing (`route-4`) has started. Its ECO
+parasitics and an incremental route) and `route-4` (detailed routing, 12 router violations
+left at the root store's east macro, -317.3 ps on extracted wires at SS). Its ECO
 round takes the flow of commit 574931c, which routes the changes of both modes once and adds
 supply straps over the tag macros. Bench, mutant and coverage figures come from the current RTL
 and bench (commit 786d92d). No figure here is signed off.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 27 ps uncertainty | 0.909 ns, setup met | second pass, sign-off's `func` SS timing on the routed block: WNS -573.6 ps with 7,659 of 57,787 endpoints failing (TNS -561.4 ns), -358.3 ps at TT and -246.5 ps at FF (sign-off `slack`), against -48.3 ps placed, -85.5 ps after the tree and -412.1 ps at global route; a repair-only ECO probe on its extracted wires reached -53.8 ps (TNS -10.9 ns) before routing its changes (`eco-2-probe`); third pass -83.9 ps after the tree (`cts-9`), -480.0 ps at global route and -258.5 ps after setup repair on global-route parasitics and the incremental route (`groute-8`); the ECO round's repair sessions took the second pass's routed database to -31.8 ps with changed nets estimated (`eco-trial-8`, not routed); first pass -516.2 ps at SS, -268.7 ps at TT, -135.6 ps at FF | missed |
+| core clock at SS, 5% OCV, 27 ps uncertainty | 0.909 ns, setup met | second pass, sign-off's `func` SS timing on the routed block: WNS -573.6 ps with 7,659 of 57,787 endpoints failing (TNS -561.4 ns), -358.3 ps at TT and -246.5 ps at FF (sign-off `slack`), against -48.3 ps placed, -85.5 ps after the tree and -412.1 ps at global route; a repair-only ECO probe on its extracted wires reached -53.8 ps (TNS -10.9 ns) before routing its changes (`eco-2-probe`); third pass -83.9 ps after the tree (`cts-9`), -480.0 ps at global route and -258.5 ps after setup repair on global-route parasitics and the incremental route (`groute-8`), -317.3 ps routed and extracted (`route-4`, TNS -827.9 ns); the ECO round's repair sessions took the second pass's routed database to -31.8 ps with changed nets estimated (`eco-trial-8`, not routed); first pass -516.2 ps at SS, -268.7 ps at TT, -135.6 ps at FF | missed |
 | fabric clock | 2.0 ns | worst `hclk` setup slack +301.6 ps at SS on the second pass's routed block, +289.1 ps on the first (sign-off's `func` SS reports) | met, not signed off |
 | hold at FF | met | second pass: `func` FF -71.5 ps, 1,729 endpoints (-28.9 ns); `shift` FF -203.0 ps, 1,932 endpoints (-54.9 ns), from `hclk` to `clk` flops; first pass `func` FF -65.9 ps and `shift` FF -270.8 ps | missed |
 | throughput, `HASH_LANES` = 2 | at most 8 cycles a line per lane (one line every 4 cycles, 17.6 GB/s) | 2040 x 2 / 511 = 7.98 (`test=workload`) | met on RTL |
@@ -45,7 +46,7 @@ and bench (commit 786d92d). No figure here is signed off.
 | scan | 16 chains within 10% | third pass, netlist of the tree stage (`cts-8`): 16 chains of 1,689 to 1,690 flops flushed by the project's shift simulation, the 225 key flops read as zero after `test_mode`, and the eight gated port outputs held on all 3,444 shift edges; copies with a broken chain and with a held key rejected. The second pass's final netlist (1,690 to 1,691 flops) fails the port test on all eight outputs. Sign-off's `gatesim` passes all 24 items on the `cts-9` netlist with the bench of commit 786d92d (scratch configuration, `gatesim-cts9-probe`) | met on the tree-stage netlist |
 | static IR drop | at most 3% per rail | VDD 3.43% (24 mV) at bank 1's tag macro on both passes (sign-off `ir`); 2.07% with the ECO round's straps over the tag macros added to the second pass's final database (sign-off's drop script rerun in a scratch folder, `ir-tag-straps-probe`, not sign-off) | missed |
 | global route | no overflow | third pass 805 (`groute-8`: M4 417, M6 253, M2 116), 864 from `cts-8` (`groute-6a`); second pass 539 (`groute-5`: M4 294, M6 130, M2 100), 533 with resistance-aware layer choice (trial); first pass 1,018 | missed |
-| detailed route, DRC, LVS | clean | second pass: no router violation after 13 iterations (`route-3`); sign-off's `routing` and `lvs` pass; `drc` finds 4 markers of V7.M7.EN.1 at y = 6.75 um on the 161 of 805 windows it reads; first pass: 7 router violations, `drc` V7.M7.EN.1 (100 markers), `lvs` 3 shorts | router, routing check and LVS met, DRC open |
+| detailed route, DRC, LVS | clean | third pass: 12 router violations after 20 iterations (`route-4`), all at the root store's east macro; second pass: no router violation after 13 iterations (`route-3`); sign-off's `routing` and `lvs` pass; `drc` finds 4 markers of V7.M7.EN.1 at y = 6.75 um on the 161 of 805 windows it reads; first pass: 7 router violations, `drc` V7.M7.EN.1 (100 markers), `lvs` 3 shorts | router, routing check and LVS met, DRC open |
 | reserved M7 tracks | no block wire, pin or supply shape | 23,999 M7 shapes of the second pass's final database clear of the 1,772 reserved tracks (project's check) | met |
 | clock tree, SS | skew and insertion written down | second pass, routed and extracted: `clk` 462.3 to 576.0 ps over 26,976 sinks, skew 113.8 ps (first pass 152.1 ps); `hclk` 134.8 to 137.6 ps before an ECO chain (project's clock report); sign-off `clocks` on the second pass: port skew 46.1 ps against 45.45 ps (1 of 3,525 port registers) and clock slew 118.1 ps at TT against 60 ps (50 of 27,064 pins) | written down; sign-off `clocks` open |
 | mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | met |
@@ -92,9 +93,9 @@ gatesim open. Its netlist fails `gatesim` final/test=csr, for two causes: the te
 copies on chains, which the third pass's flow removes, and a bench read of `STATUS` while the
 chains shifted, which commit 786d92d moves ahead of the shifting. The third pass
 (`runs/third-pass.rst`) has been globally routed with 805 overflow, mostly under the root store's
-east macro, and -258.5 ps after setup repair on global-route parasitics (`groute-8`); its
-detailed routing (`route-4`) has started, and its ECO round, fill, GDS and sign-off have not
-run. `make signoff` has not run from a clean checkout: its stages take about ten
+east macro, and -258.5 ps after setup repair on global-route parasitics (`groute-8`). Its
+detailed routing (`route-4`) left 12 router violations at the root store's east macro and
+-317.3 ps on extracted wires; its ECO round, fill, GDS and sign-off have not ended. `make signoff` has not run from a clean checkout: its stages take about ten
 hours in all here (detailed routing about 2.5 hours and a whole sign-off run about 5.5 hours),
 and it has not been run end to end. The block is not signed off.
 
