@@ -46,3 +46,4 @@ gatesim-cts9-probe,sign-off gatesim on a netlist of the cts-9 database (scratch 
 eco-trial-8,route-3 database; flow of commit 574931c; repair sessions only (functional round then shift-hold pass; changes not routed); 4 threads; extracted wires with changed nets estimated; 913 slew or capacitance pins left (split-gate enables of the second pass); shift hold -48.9 to +2.0 ps with 53 buffers,eco,-31.8,-6438.6,-14.9,,,
 groute-8,cts-9 database; flow of commit 815606e; 12 extra iterations (47 min); setup repair on global-route parasitics of 821 of 8212 endpoints (-480.0 to -204.9 ps in the resizer's last line) then bounded incremental route; 4 threads; stage report after the incremental route,groute,-258.5,-360185.8,-101.7,805,,41949
 route-4,groute-8 database; flow of commit 815606e (route stage unchanged since); 20 router iterations (2 h 20 min; 14 threads; peak 31.7 GB); 12 violations left (6 metal spacing; 5 shorts; 1 end-of-line) between x = 212.0 and 212.7 um along the root store's east macro; extracted; SS libraries only (hold at SS),route,-317.3,-827942.4,-122.2,,12,
+rtl-route4-probe,sign-off rtl and equiv on a netlist of the route-4 database (scratch configuration; not sign-off): equiv 6 of 6; rtl 7 of 8 with only the stale pending row failing (128 of 84548 compare points rest on 20000 random cycles),rtl,,,,,,

@@ -95,7 +95,9 @@ chains shifted, which commit 786d92d moves ahead of the shifting. The third pass
 (`runs/third-pass.rst`) has been globally routed with 805 overflow, mostly under the root store's
 east macro, and -258.5 ps after setup repair on global-route parasitics (`groute-8`). Its
 detailed routing (`route-4`) left 12 router violations at the root store's east macro and
--317.3 ps on extracted wires; its ECO round, fill, GDS and sign-off have not ended. `make signoff` has not run from a clean checkout: its stages take about ten
+-317.3 ps on extracted wires; on its netlist sign-off's `rtl` and `equiv` checks pass, and on
+its tree-stage netlist `gatesim` passes (scratch configurations, `rtl-route4-probe` and
+`gatesim-cts9-probe`). Its ECO round, fill, GDS and whole sign-off have not ended. `make signoff` has not run from a clean checkout: its stages take about ten
 hours in all here (detailed routing about 2.5 hours and a whole sign-off run about 5.5 hours),
 and it has not been run end to end. The block is not signed off.
 
@@ -124,7 +126,8 @@ Known weaknesses, found by tests, probes or reading, and not yet mended:
   goes straight to the lane. Since commit aebd153 a step reads zero at pointer 0, a value that
   never occurs in a step, instead of that word, for sign-off's `rtl` check, which on the second
   pass found the 128 `in_word` registers of the two lanes differing from the RTL from random
-  start states. Yosys still warns that the word has no driver, because the array read is
+  start states; on the third pass's routed netlist the check passes (`rtl-route4-probe`).
+  Yosys still warns that the word has no driver, because the array read is
   elaborated before the select drops it.
 - 74 RTL register bits are never read (the upper bits of the crossbar's stage records, three
   low bits of the front end's bound line, one walker owner-count bit, one metadata ring bit and
