@@ -249,7 +249,26 @@ but the pending row, which has become stale, so the row is removed::
 The 128 `in_word` registers that failed on the second pass now match the RTL, after commit
 aebd153.
 
-8. Not yet run
-==============
+8. ECO round
+============
 
-The ECO round, fill and GDS, and sign-off have not run on this pass.
+The first ECO round (flow of commit 45a6d4c, 14 threads) started on route-4's database and its
+extracted wires. Its functional session drew out 124 grid stub ends, added 26 M5 straps and
+444 vias over the tag macros, added two buffers to the `hclk` chain (mean register arrival
+439.3 to 489.4 ps against 485.0 ps for `clk` on extracted wires), repaired 1,118 nets that were
+slow on their routed wires, then setup on a quarter of the 9,283 failing endpoints, then hold.
+Its reports, with changed nets on placement estimates::
+
+    before (route-4)     worst slack max -317.3   tns max -828296.2   worst slack min -122.2
+    after slow nets      worst slack max -287.3   tns max -703565.5
+    after setup          worst slack max  -48.8   tns max   -8440.6
+    after hold           worst slack max  -48.8   tns max   -9110.8   worst slack min  -75.9
+
+Hold repair took 3,679 failing endpoints (TNS -110.2 ns) to -1.5 ns with 271 buffers and then
+stopped at `u_xbar.u_bank1.bus_minor[0]_reg/D` (-75.9 ps), where a delay would break setup
+(RSZ-0064). The shift-hold session then read the `shift` constraints and took hold in that mode
+from -103.8 ps (422 endpoints) to +2.0 ps with 539 buffers. Slew and capacitance misses on
+estimates fell from 4,271 to 613 pins. The round's routing found 18,299 nets on new, moved or
+resized cells and destroyed the wires of the 10,165 that had them; its global route of those
+nets around the kept wires took 1 min 23 s and left 7,038 overflow (M2 2,670, M4 2,488, M6
+1,850), since the kept wires fill most of the tracks.
