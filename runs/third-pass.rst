@@ -271,4 +271,20 @@ from -103.8 ps (422 endpoints) to +2.0 ps with 539 buffers. Slew and capacitance
 estimates fell from 4,271 to 613 pins. The round's routing found 18,299 nets on new, moved or
 resized cells and destroyed the wires of the 10,165 that had them; its global route of those
 nets around the kept wires took 1 min 23 s and left 7,038 overflow (M2 2,670, M4 2,488, M6
-1,850), since the kept wires fill most of the tracks.
+1,850), since the kept wires fill most of the tracks. The first detailed routing attempt
+stopped five minutes into its first iteration on a pin without an access point::
+
+    [ERROR DRT-1231] Pin hjob_mac\[64\]_reg/SE does not have access point
+
+and the stage started its second attempt with that pin's net unrouted as well, as it is
+written to do. Its routing, extraction and reports had not ended when this record was written.
+
+A scratch timing of the repaired database on route-4's extracted wires (new nets without
+parasitics; `holdpath-eco-3`) shows why hold repair stopped at bank 1. The hold path into
+`u_xbar.u_bank1.bus_minor[0]_reg/D` starts at `bank_write_data[256]_reg`, behind bank 1's
+write-copy clock gate, clocked at 248.2 ps at FF, and ends at a register of the register
+tree, clocked at 393.4 ps. The gate hangs on the upper tree (`clkbuf_leaf_63_clk`), above the
+two delay buffers and the root of the register tree (`delaybuf_50_clk`, `delaybuf_51_clk`,
+`clkbuf_regs_0_clk`), so its registers lead by about 145 ps. The hold buffers on that path
+(six HB4xp67 in all) lie on a chain of OR4 gates that the endpoint's setup paths share, and in
+the same scratch timing its setup reads -270.6 ps at SS.

@@ -97,7 +97,9 @@ east macro, and -258.5 ps after setup repair on global-route parasitics (`groute
 detailed routing (`route-4`) left 12 router violations at the root store's east macro and
 -317.3 ps on extracted wires; on its netlist sign-off's `rtl` and `equiv` checks pass, and on
 its tree-stage netlist `gatesim` passes (scratch configurations, `rtl-route4-probe` and
-`gatesim-cts9-probe`). Its ECO round, fill, GDS and whole sign-off have not ended. `make signoff` has not run from a clean checkout: its stages take about ten
+`gatesim-cts9-probe`). Its ECO round repaired setup to -48.8 ps and shift-mode hold to +2.0
+ps on estimates (section 8 of the run record); the round's routing, fill, GDS and whole
+sign-off have not ended. `make signoff` has not run from a clean checkout: its stages take about ten
 hours in all here (detailed routing about 2.5 hours and a whole sign-off run about 5.5 hours),
 and it has not been run end to end. The block is not signed off.
 
@@ -191,7 +193,14 @@ Known weaknesses, found by tests, probes or reading, and not yet mended:
   default 50 iterations and no congestion allowed, and was stopped; bounded since commit
   815606e, it ended in a few minutes in `groute-8`.
 - The ECO round's functional hold repair left 14.9 ps at `mdc_rd_data[464]_reg/D` in the trial
-  on the second pass (RSZ-0064).
+  on the second pass (RSZ-0064), and stopped at -75.9 ps at `u_xbar.u_bank1.bus_minor[0]_reg/D`
+  on the third pass. That endpoint shows the cause: its hold path starts at a register behind
+  bank 1's write-copy clock gate, clocked at 248.2 ps at FF, and ends at a register of the
+  register tree, clocked at 393.4 ps, because the gate hangs on the upper tree above the
+  register tree's two delay buffers (scratch timing of the ECO's repaired database on route-4's
+  wires, `holdpath-eco-3`). The hold buffers then sit on a chain that the endpoint's setup
+  paths share, which reads -270.6 ps there in the same scratch timing. Clock gates' branches
+  against the register tree are not balanced by the flow.
 - Every stage's content stamp includes `flow/setup.tcl`, so a change to any stage's setting
   reruns synthesis and every later stage. After such changes in the first pass the stamps of
   the unaffected stages were rewritten by hand, which the stamps cannot tell from a rerun. The
