@@ -23,7 +23,7 @@ RTL         := $(sort $(wildcard rtl/*.v))
 SDC         := sdc/$(DESIGN)_func.sdc sdc/$(DESIGN)_shift.sdc
 KIT_LIBS    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-.PHONY: all synth floorplan place cts groute route eco eco_shift final views signoff model bench ci clean libs check-placed
+.PHONY: all synth floorplan place cts groute route eco eco_resume eco_shift final views signoff model bench ci clean libs check-placed
 .DELETE_ON_ERROR:
 
 all: final
@@ -109,6 +109,10 @@ define eco_round
 	ECO_MODE=$(1) $(OPENROAD) -log $(BUILD)/$(2)/eco.log flow/eco.tcl
 	$(if $(3),ECO_MODE=$(3) $(OPENROAD) -log $(BUILD)/$(2)/eco_$(3).log flow/eco.tcl)
 	rm -f $(BUILD)/$(2)/access_pins.txt
+	$(call eco_routing,$(1),$(2))
+endef
+
+define eco_routing
 	for attempt in 1 2 3; do \
 	    ECO_MODE=$(1) $(OPENROAD) -log $(BUILD)/$(2)/eco_route.log flow/eco_route.tcl && exit 0; \
 	    grep -q DRT-1231 $(BUILD)/$(2)/eco_route.log || exit 1; \
@@ -122,6 +126,12 @@ $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256
 
 $(BUILD)/eco_shift/$(DESIGN).odb: $(BUILD)/eco_shift/inputs.sha256
 	$(call eco_round,shift,eco_shift)
+
+# The routing part of the first round alone, on its kept repaired database,
+# for a round whose routing was stopped
+eco_resume:
+	test -f $(BUILD)/eco/$(DESIGN).repaired.odb
+	$(call eco_routing,func,eco)
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha256
 	$(OPENROAD) -log $(BUILD)/final/final.log flow/finish.tcl
