@@ -237,6 +237,12 @@ port's `beat_space` register to a command address register through an AOI21x1 th
 fF with 378.5 ps of slew, the kind of slow net that the ECO round repairs first. The ECO's
 routing runs the detailed router again on the whole block, which also takes up these 12.
 
+.. image:: third/route-4.png
+
+The picture of route-4's database (`third/route-4.png`, written by `scripts/layout_picture.tcl`,
+supply nets hidden) shows M6 wires (blue) across the whole core and the M5 verticals (pink)
+densest in the centre, where the crossbar, sequencer and walk slots meet.
+
 Sign-off's `rtl` and `equiv` checks ran on a netlist of this database through a scratch
 configuration (run rtl-route4-probe, not sign-off). `equiv` passes, and `rtl` passes every item
 but the pending row, which has become stale, so the row is removed::
