@@ -258,7 +258,7 @@ aebd153.
 8. ECO round
 ============
 
-The first ECO round (flow of commit 45a6d4c, 14 threads) started on route-4's database and its
+The first ECO round (run eco-3; flow of commit 45a6d4c, 14 threads) started on route-4's database and its
 extracted wires. Its functional session drew out 124 grid stub ends, added 26 M5 straps and
 444 vias over the tag macros, added two buffers to the `hclk` chain (mean register arrival
 439.3 to 489.4 ps against 485.0 ps for `clk` on extracted wires), repaired 1,118 nets that were

@@ -26,18 +26,19 @@ open are slack, electrical, clocks, drc, ir, rtl and gatesim.
 
 The third pass (`runs/third-pass.rst`) takes the current RTL (commit aebd153) with the flow of
 commits a6350cb, 815606e and ef12af2 through runs `synth-9`, `place-7`, `cts-9` (the scan
-enable buffered after the clock-gate split) and `groute-8` (global route, setup repair on its
+enable buffered after the clock-gate split), `groute-8` (global route, setup repair on its
 parasitics and an incremental route) and `route-4` (detailed routing, 12 router violations
-left at the root store's east macro, -317.3 ps on extracted wires at SS). Its ECO
-round takes the flow of commit 574931c, which routes the changes of both modes once and adds
-supply straps over the tag macros. Bench, mutant and coverage figures come from the current RTL
+left at the root store's east macro, -317.3 ps on extracted wires at SS). Its ECO round
+(`eco-3`) takes the flow of commit 45a6d4c, which routes the changes of both modes once and
+adds supply straps over the tag macros; its repair sessions have ended and its routing has
+not. Bench, mutant and coverage figures come from the current RTL
 and bench (commit 786d92d). No figure here is signed off.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 27 ps uncertainty | 0.909 ns, setup met | second pass, sign-off's `func` SS timing on the routed block: WNS -573.6 ps with 7,659 of 57,787 endpoints failing (TNS -561.4 ns), -358.3 ps at TT and -246.5 ps at FF (sign-off `slack`), against -48.3 ps placed, -85.5 ps after the tree and -412.1 ps at global route; a repair-only ECO probe on its extracted wires reached -53.8 ps (TNS -10.9 ns) before routing its changes (`eco-2-probe`); third pass -83.9 ps after the tree (`cts-9`), -480.0 ps at global route and -258.5 ps after setup repair on global-route parasitics and the incremental route (`groute-8`), -317.3 ps routed and extracted (`route-4`, TNS -827.9 ns); the ECO round's repair sessions took the second pass's routed database to -31.8 ps with changed nets estimated (`eco-trial-8`, not routed); first pass -516.2 ps at SS, -268.7 ps at TT, -135.6 ps at FF | missed |
+| core clock at SS, 5% OCV, 27 ps uncertainty | 0.909 ns, setup met | second pass, sign-off's `func` SS timing on the routed block: WNS -573.6 ps with 7,659 of 57,787 endpoints failing (TNS -561.4 ns), -358.3 ps at TT and -246.5 ps at FF (sign-off `slack`), against -48.3 ps placed, -85.5 ps after the tree and -412.1 ps at global route; a repair-only ECO probe on its extracted wires reached -53.8 ps (TNS -10.9 ns) before routing its changes (`eco-2-probe`); third pass -83.9 ps after the tree (`cts-9`), -480.0 ps at global route and -258.5 ps after setup repair on global-route parasitics and the incremental route (`groute-8`), -317.3 ps routed and extracted (`route-4`, TNS -827.9 ns), -48.8 ps after the ECO round's repair sessions with changed nets estimated (`eco-3`, routing not ended); the ECO round's repair sessions took the second pass's routed database to -31.8 ps with changed nets estimated (`eco-trial-8`, not routed); first pass -516.2 ps at SS, -268.7 ps at TT, -135.6 ps at FF | missed |
 | fabric clock | 2.0 ns | worst `hclk` setup slack +301.6 ps at SS on the second pass's routed block, +289.1 ps on the first (sign-off's `func` SS reports) | met, not signed off |
-| hold at FF | met | second pass: `func` FF -71.5 ps, 1,729 endpoints (-28.9 ns); `shift` FF -203.0 ps, 1,932 endpoints (-54.9 ns), from `hclk` to `clk` flops; first pass `func` FF -65.9 ps and `shift` FF -270.8 ps | missed |
+| hold at FF | met | third pass, ECO round's repair sessions with changed nets estimated (`eco-3`): `func` -75.9 ps left at one bank register (RSZ-0064), `shift` +2.0 ps; second pass: `func` FF -71.5 ps, 1,729 endpoints (-28.9 ns); `shift` FF -203.0 ps, 1,932 endpoints (-54.9 ns), from `hclk` to `clk` flops; first pass `func` FF -65.9 ps and `shift` FF -270.8 ps | missed |
 | throughput, `HASH_LANES` = 2 | at most 8 cycles a line per lane (one line every 4 cycles, 17.6 GB/s) | 2040 x 2 / 511 = 7.98 (`test=workload`) | met on RTL |
 | counter-cache lookup | exactly 6 cycles at every bank and the root store | 6 at minimum and maximum (`test=latency`) | met on RTL |
 | size | about 50,000 cells; sign-off bar 150,000 cells | 141,381 cells, 27,062 flops, 14 macros (`synth-8`, sign-off `size` PASS on the second pass); 140,653 cells from the current RTL (`synth-9`); 165,059 placed cells (`place-6`), 165,391 (`place-7`) | bar met; planned size missed |
