@@ -5,7 +5,8 @@ Third full pass
 The third pass takes the RTL of commit aebd153, the synthesis script of commit c7cfea7 and the
 flow of commits a6350cb, 815606e and ef12af2 from synthesis, inside the outline frozen with the
 first pass. Setup is timed at SS and hold at FF, with 5% derates and 27 ps of setup uncertainty.
-It has been globally routed (run groute-8) and detail-routed (run route-4). The stages so far are given in the following table.
+It has been globally routed (run groute-8) and detail-routed (run route-4). The stages so far
+are given in the following table.
 
 ============ ============================================ ========== =========== ========== ========
 run          stage                                        WNS (ps)   TNS (ns)    hold (ps)  overflow
@@ -258,8 +259,8 @@ aebd153.
 8. ECO round
 ============
 
-The first ECO round (run eco-3; flow of commit 45a6d4c, 14 threads) started on route-4's database and its
-extracted wires. Its functional session drew out 124 grid stub ends, added 26 M5 straps and
+The first ECO round (run eco-3; flow of commit 45a6d4c, 14 threads) started on route-4's
+database and its extracted wires. Its functional session drew out 124 grid stub ends, added 26 M5 straps and
 444 vias over the tag macros, added two buffers to the `hclk` chain (mean register arrival
 439.3 to 489.4 ps against 485.0 ps for `clk` on extracted wires), repaired 1,118 nets that were
 slow on their routed wires, then setup on a quarter of the 9,283 failing endpoints, then hold.
