@@ -47,4 +47,4 @@ eco-trial-8,route-3 database; flow of commit 574931c; repair sessions only (func
 groute-8,cts-9 database; flow of commit 815606e; 12 extra iterations (47 min); setup repair on global-route parasitics of 821 of 8212 endpoints (-480.0 to -204.9 ps in the resizer's last line) then bounded incremental route; 4 threads; stage report after the incremental route,groute,-258.5,-360185.8,-101.7,805,,41949
 route-4,groute-8 database; flow of commit 815606e (route stage unchanged since); 20 router iterations (2 h 20 min; 14 threads; peak 31.7 GB); 12 violations left (6 metal spacing; 5 shorts; 1 end-of-line) between x = 212.0 and 212.7 um along the root store's east macro; extracted; SS libraries only (hold at SS),route,-317.3,-827942.4,-122.2,,12,
 rtl-route4-probe,sign-off rtl and equiv on a netlist of the route-4 database (scratch configuration; not sign-off): equiv 6 of 6; rtl 7 of 8 with only the stale pending row failing (128 of 84548 compare points rest on 20000 random cycles),rtl,,,,,,
-eco-3,route-4 database; flow of commit 45a6d4c; first ECO round (14 threads); repair sessions: slow nets (1118 nets); setup on 25% of 9283 endpoints; func hold (RSZ-0064 at u_xbar.u_bank1.bus_minor[0]_reg/D); shift hold -103.8 to +2.0 ps with 539 buffers; changed nets estimated; routing of 18299 touched nets retried after DRT-1231 and not ended at the end of the working session,eco,-48.8,-9110.8,-75.9,,,
+eco-3,route-4 database; flow of commit 45a6d4c; first ECO round (14 threads); repair sessions: slow nets (1118 nets); setup on 25% of 9283 endpoints; func hold (RSZ-0064 at u_xbar.u_bank1.bus_minor[0]_reg/D); shift hold -103.8 to +2.0 ps with 539 buffers; changed nets estimated; routing of 18299 touched nets retried after DRT-1231 (first iteration of the second attempt: 101089 violations) and stopped in the second iteration at the end of the working session,eco,-48.8,-9110.8,-75.9,,,

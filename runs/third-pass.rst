@@ -284,7 +284,10 @@ stopped five minutes into its first iteration on a pin without an access point::
     [ERROR DRT-1231] Pin hjob_mac\[64\]_reg/SE does not have access point
 
 and the stage started its second attempt with that pin's net unrouted as well, as it is
-written to do. Its routing, extraction and reports had not ended when this record was written.
+written to do. The second attempt's first router iteration ended with 101,089 violations
+(route-4's first: 78,153), so the router is working over much of the block again. It was
+stopped in its second iteration at the end of the working session; `make eco_resume` routes the
+kept repaired database again.
 
 A scratch timing of the repaired database on route-4's extracted wires (new nets without
 parasitics; `holdpath-eco-3`) shows why hold repair stopped at bank 1. The hold path into

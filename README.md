@@ -30,8 +30,9 @@ enable buffered after the clock-gate split), `groute-8` (global route, setup rep
 parasitics and an incremental route) and `route-4` (detailed routing, 12 router violations
 left at the root store's east macro, -317.3 ps on extracted wires at SS). Its ECO round
 (`eco-3`) takes the flow of commit 45a6d4c, which routes the changes of both modes once and
-adds supply straps over the tag macros; its repair sessions have ended and its routing has
-not. Bench, mutant and coverage figures come from the current RTL
+adds supply straps over the tag macros; its repair sessions have ended, and its routing was
+stopped in the router's second iteration at the end of the working session (`make eco_resume`
+routes the kept repaired database). Bench, mutant and coverage figures come from the current RTL
 and bench (commit 786d92d). No figure here is signed off.
 
 | target | specification | measured | state |
