@@ -5,9 +5,9 @@
 source flow/setup.tcl
 source flow/clock.tcl
 
-# The functional round draws out the grid's stub ends, adds supply straps
-# over the tag macros, balances the hclk tree and repairs setup, slow nets and
-# hold in func mode. Its shift_hold pass then repairs hold in shift mode on
+# The functional round balances the hclk tree and repairs setup, slow nets
+# and hold in func mode (the floorplan draws the grid's stub ends and the
+# tag macros' straps). Its shift_hold pass then repairs hold in shift mode on
 # the same unrouted changes, so that one routing serves both modes. The
 # shift round is a second whole round, from the first round's routed
 # database, for what the first leaves.
@@ -35,17 +35,12 @@ set_thread_count $thread_count
 # Setup repair on the routed database takes a quarter of the failing
 # endpoints (a tenth before the tree), since here each fix is final.
 set eco_tns_share        25
-# Grid stub ends: the deck wants V7 enclosed by 11 nm of M7 at both ends.
-set m7_stub_extension    0.024
 # Clock gates whose register pins see more slew than this at SS are
 # given the next drive strength (the clock-slew limit is 60 ps at TT).
 set clock_gate_slew_ps   70
 set clock_gate_sizes     {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 # Longest wire that repair_design leaves unbuffered on a slow net, in um
 set eco_max_wire_length  80
-# Supply straps over the tag macros: master and M5 pitch in um
-set tag_macro_master     fakeram_32x46
-set tag_strap_pitch      1.35
 
 # ---------------------------------------------------------------- design and corners
 source $platform_dir/liberty_suppressions.tcl
@@ -92,158 +87,6 @@ if {$eco_mode eq "shift_hold"} {
         puts $handle [list [$inst getName] $place]
     }
     close $handle
-}
-
-# ---------------------------------------------------------------- grid stub ends
-# floorplan.tcl cuts each M7 strap to the span of the M8 strap above it, so
-# the outermost M7-to-M8 vias end flush with the stub (V7.M7.EN.1). Each end
-# that lies on an M8 edge is drawn out past it. The router then moves any
-# signal wire that the longer stub crowds.
-proc extend_m7_stubs {extension} {
-    set block  [ord::get_db_block]
-    set m7     [[ord::get_db_tech] findLayer M7]
-    set step   [expr {round($extension * [$block getDbUnitsPerMicron])}]
-    set count  0
-    foreach net [$block getNets] {
-        if {![$net isSpecial]} {
-            continue
-        }
-        set m8_edges [dict create]
-        foreach swire [$net getSWires] {
-            foreach box [$swire getWires] {
-                if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"} {
-                    dict set m8_edges [$box yMin] 1
-                    dict set m8_edges [$box yMax] 1
-                }
-            }
-        }
-        foreach swire [$net getSWires] {
-            set redraw {}
-            foreach box [$swire getWires] {
-                if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} {
-                    continue
-                }
-                set y1 [$box yMin]
-                set y2 [$box yMax]
-                if {![dict exists $m8_edges $y1] && ![dict exists $m8_edges $y2]} {
-                    continue
-                }
-                if {[dict exists $m8_edges $y1]} { set y1 [expr {$y1 - $step}] }
-                if {[dict exists $m8_edges $y2]} { set y2 [expr {$y2 + $step}] }
-                lappend redraw [list $box [$box xMin] $y1 [$box xMax] $y2]
-            }
-            foreach entry $redraw {
-                lassign $entry box x1 y1 x2 y2
-                odb::dbSBox_destroy $box
-                odb::dbSBox_create $swire $m7 $x1 $y1 $x2 $y2 STRIPE
-                incr count
-            }
-        }
-    }
-    puts "eco: $count M7 stubs drawn [expr {$extension * 1000}] nm past their M8 edges"
-}
-
-# ---------------------------------------------------------------- tag macro straps
-# The tag macros are 6.08 um wide, so the grid's 5.4 um M5 pitch crosses each
-# with one strap of each net, and the macro's whole current runs through it:
-# 3.43% static drop at bank 1's tag macro in the second pass (run route-3),
-# against 3%. Straps at a finer pitch over these macros only, with vias to
-# every M4 supply pin below and every M6 strap of their net above, brought
-# that database to 2.07% in a drop analysis of the same kind (scratch run,
-# not sign-off). The router moves any signal wire that a new strap crowds.
-# The orientations are R0 and MX; any other stops the stage.
-proc tag_macro_straps {master_name pitch} {
-    set block [ord::get_db_block]
-    set tech  [ord::get_db_tech]
-    set m5    [$tech findLayer M5]
-    set dbu   [$block getDbUnitsPerMicron]
-    set step  [expr {round($pitch * $dbu)}]
-    set half  [expr {round(0.06 * $dbu)}]
-    set clear [expr {round(0.30 * $dbu)}]
-    set via45 [$block findVia VIA45_1_2_58_58]
-    set via56 [$block findVia via5_6_120_288_1_2_58_322]
-    if {$via45 eq "NULL" || $via56 eq "NULL"} {
-        error "grid vias VIA45_1_2_58_58 or via5_6_120_288_1_2_58_322 not found"
-    }
-    set straps 0
-    set vias   0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master getName] ne $master_name} {
-            continue
-        }
-        lassign [$inst getLocation] ox oy
-        set height [$master getHeight]
-        set bbox   [$inst getBBox]
-        set bx1 [$bbox xMin]; set by1 [$bbox yMin]; set bx2 [$bbox xMax]; set by2 [$bbox yMax]
-        # Existing M5 strap centres over the macro, of either net
-        set taken {}
-        foreach netname {VDD VSS} {
-            foreach swire [[$block findNet $netname] getSWires] {
-                foreach box [$swire getWires] {
-                    if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} { continue }
-                    if {[$box xMax] < $bx1 || [$box xMin] > $bx2 || [$box yMax] < $by1 || [$box yMin] > $by2} { continue }
-                    lappend taken [list $netname [expr {([$box xMin] + [$box xMax]) / 2}]]
-                }
-            }
-        }
-        foreach netname {VDD VSS} {
-            set net   [$block findNet $netname]
-            set swire [lindex [$net getSWires] 0]
-            # Pin stripes in block coordinates (R0 or MX only)
-            set pins {}
-            foreach mpin [[$master findMTerm $netname] getMPins] {
-                foreach g [$mpin getGeometry] {
-                    switch [$inst getOrient] {
-                        R0 { set y1 [expr {$oy + [$g yMin]}]; set y2 [expr {$oy + [$g yMax]}] }
-                        MX { set y1 [expr {$oy + $height - [$g yMax]}]; set y2 [expr {$oy + $height - [$g yMin]}] }
-                        default { error "orientation [$inst getOrient] of [$inst getName] not handled" }
-                    }
-                    lappend pins [list [expr {$ox + [$g xMin]}] $y1 [expr {$ox + [$g xMax]}] $y2]
-                }
-            }
-            set px1 [tcl::mathfunc::max {*}[lmap p $pins {lindex $p 0}]]
-            set px2 [tcl::mathfunc::min {*}[lmap p $pins {lindex $p 2}]]
-            set sy1 [tcl::mathfunc::min {*}[lmap p $pins {lindex $p 1}]]
-            set sy2 [tcl::mathfunc::max {*}[lmap p $pins {lindex $p 3}]]
-            # M6 straps of the net over the macro
-            set m6 {}
-            foreach sw [$net getSWires] {
-                foreach box [$sw getWires] {
-                    if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} { continue }
-                    if {[$box xMax] < $bx1 || [$box xMin] > $bx2 || [$box yMax] < $by1 || [$box yMin] > $by2} { continue }
-                    lappend m6 [list [$box yMin] [$box yMax]]
-                    set sy1 [expr {min($sy1, [$box yMin])}]
-                    set sy2 [expr {max($sy2, [$box yMax])}]
-                }
-            }
-            set own [lmap t $taken {expr {[lindex $t 0] eq $netname ? [lindex $t 1] : [continue]}}]
-            if {![llength $own]} {
-                error "no $netname M5 strap over [$inst getName]"
-            }
-            set c0 [lindex $own 0]
-            for {set k -4} {$k <= 4} {incr k} {
-                set x [expr {$c0 + $k * $step}]
-                if {$x - $half < $px1 || $x + $half > $px2} { continue }
-                set clash 0
-                foreach t $taken {
-                    if {abs([lindex $t 1] - $x) < $clear} { set clash 1 }
-                }
-                if {$clash} { continue }
-                odb::dbSBox_create $swire $m5 [expr {$x - $half}] $sy1 [expr {$x + $half}] $sy2 STRIPE
-                incr straps
-                foreach p $pins {
-                    odb::dbSBox_create $swire $via45 $x [expr {([lindex $p 1] + [lindex $p 3]) / 2}] STRIPE
-                    incr vias
-                }
-                foreach s $m6 {
-                    odb::dbSBox_create $swire $via56 $x [expr {([lindex $s 0] + [lindex $s 1]) / 2}] STRIPE
-                    incr vias
-                }
-            }
-        }
-    }
-    puts "eco: $straps M5 straps and $vias vias added over $master_name"
 }
 
 # ---------------------------------------------------------------- clock gate drive
@@ -333,8 +176,6 @@ proc repair_long_nets {report spef_file max_length} {
 
 # ---------------------------------------------------------------- repair
 if {$eco_mode eq "func"} {
-    extend_m7_stubs $m7_stub_extension
-    tag_macro_straps $tag_macro_master $tag_strap_pitch
     balance_hclk $hclk_delay_buffer $hclk_delay_limit
     # Two rounds, since a gate one size up may still be slow
     foreach round {1 2} {

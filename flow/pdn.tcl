@@ -64,8 +64,12 @@ pdngen
 # ---------------------------------------------------------------- M7 stubs
 # Keep M7 only where an M8 strap of the same net lies above it, and drop
 # the M6-to-M7 vias that lose their landing. Each stub runs 24 nm past the
-# strap's edges, since the deck wants V7 enclosed by 11 nm of M7 at both
-# ends (V7.M7.EN.1) and the outermost vias sit at the strap's edge.
+# overlap of the two straps, since the deck wants V7 enclosed by 11 nm of
+# M7 at both ends (V7.M7.EN.1) and the outermost vias sit at the overlap's
+# edge. Where the M7 strap itself ended there (the core's south and north
+# edges), the stub runs past that end too: clamped to it, those ends stood
+# flush with their vias and gave the 4 V7.M7.EN.1 markers of the second
+# pass.
 set m7_stub_extension 0.024
 
 proc m7_stubs {} {
@@ -95,8 +99,8 @@ proc m7_stubs {} {
                 foreach span $m8_boxes {
                     lassign $span low high
                     if {$high > [$box yMin] && $low < [$box yMax]} {
-                        lappend stubs [list [$box xMin] [expr {max($low - $step, [$box yMin])}] \
-                            [$box xMax] [expr {min($high + $step, [$box yMax])}]]
+                        lappend stubs [list [$box xMin] [expr {max($low, [$box yMin]) - $step}] \
+                            [$box xMax] [expr {min($high, [$box yMax]) + $step}]]
                     }
                 }
                 odb::dbSBox_destroy $box
@@ -166,6 +170,111 @@ proc via_layers {box} {
 
 m7_stubs
 drop_floating_m7_vias
+
+# ---------------------------------------------------------------- tag macro straps
+# The tag macros are 6.08 um wide, so the grid's 5.4 um M5 pitch crosses each
+# with one strap of each net, and the macro's whole current runs through it:
+# 3.43% static drop at bank 1's tag macro in the second pass (run route-3),
+# against 3%. Straps at a finer pitch over these macros only, with vias to
+# every M4 supply pin below and every M6 strap of their net above, brought
+# that database to 2.07% in a drop analysis of the same kind (scratch run,
+# not sign-off). They are drawn here, ahead of placement and routing.
+# The orientations are R0 and MX; any other stops the stage.
+proc tag_macro_straps {master_name pitch} {
+    set block [ord::get_db_block]
+    set tech  [ord::get_db_tech]
+    set m5    [$tech findLayer M5]
+    set dbu   [$block getDbUnitsPerMicron]
+    set step  [expr {round($pitch * $dbu)}]
+    set half  [expr {round(0.06 * $dbu)}]
+    set clear [expr {round(0.30 * $dbu)}]
+    set via45 [$block findVia VIA45_1_2_58_58]
+    set via56 [$block findVia via5_6_120_288_1_2_58_322]
+    if {$via45 eq "NULL" || $via56 eq "NULL"} {
+        error "grid vias VIA45_1_2_58_58 or via5_6_120_288_1_2_58_322 not found"
+    }
+    set straps 0
+    set vias   0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getName] ne $master_name} {
+            continue
+        }
+        lassign [$inst getLocation] ox oy
+        set height [$master getHeight]
+        set bbox   [$inst getBBox]
+        set bx1 [$bbox xMin]; set by1 [$bbox yMin]; set bx2 [$bbox xMax]; set by2 [$bbox yMax]
+        # Existing M5 strap centres over the macro, of either net
+        set taken {}
+        foreach netname {VDD VSS} {
+            foreach swire [[$block findNet $netname] getSWires] {
+                foreach box [$swire getWires] {
+                    if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} { continue }
+                    if {[$box xMax] < $bx1 || [$box xMin] > $bx2 || [$box yMax] < $by1 || [$box yMin] > $by2} { continue }
+                    lappend taken [list $netname [expr {([$box xMin] + [$box xMax]) / 2}]]
+                }
+            }
+        }
+        foreach netname {VDD VSS} {
+            set net   [$block findNet $netname]
+            set swire [lindex [$net getSWires] 0]
+            # Pin stripes in block coordinates (R0 or MX only)
+            set pins {}
+            foreach mpin [[$master findMTerm $netname] getMPins] {
+                foreach g [$mpin getGeometry] {
+                    switch [$inst getOrient] {
+                        R0 { set y1 [expr {$oy + [$g yMin]}]; set y2 [expr {$oy + [$g yMax]}] }
+                        MX { set y1 [expr {$oy + $height - [$g yMax]}]; set y2 [expr {$oy + $height - [$g yMin]}] }
+                        default { error "orientation [$inst getOrient] of [$inst getName] not handled" }
+                    }
+                    lappend pins [list [expr {$ox + [$g xMin]}] $y1 [expr {$ox + [$g xMax]}] $y2]
+                }
+            }
+            set px1 [tcl::mathfunc::max {*}[lmap p $pins {lindex $p 0}]]
+            set px2 [tcl::mathfunc::min {*}[lmap p $pins {lindex $p 2}]]
+            set sy1 [tcl::mathfunc::min {*}[lmap p $pins {lindex $p 1}]]
+            set sy2 [tcl::mathfunc::max {*}[lmap p $pins {lindex $p 3}]]
+            # M6 straps of the net over the macro
+            set m6 {}
+            foreach sw [$net getSWires] {
+                foreach box [$sw getWires] {
+                    if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} { continue }
+                    if {[$box xMax] < $bx1 || [$box xMin] > $bx2 || [$box yMax] < $by1 || [$box yMin] > $by2} { continue }
+                    lappend m6 [list [$box yMin] [$box yMax]]
+                    set sy1 [expr {min($sy1, [$box yMin])}]
+                    set sy2 [expr {max($sy2, [$box yMax])}]
+                }
+            }
+            set own [lmap t $taken {expr {[lindex $t 0] eq $netname ? [lindex $t 1] : [continue]}}]
+            if {![llength $own]} {
+                error "no $netname M5 strap over [$inst getName]"
+            }
+            set c0 [lindex $own 0]
+            for {set k -4} {$k <= 4} {incr k} {
+                set x [expr {$c0 + $k * $step}]
+                if {$x - $half < $px1 || $x + $half > $px2} { continue }
+                set clash 0
+                foreach t $taken {
+                    if {abs([lindex $t 1] - $x) < $clear} { set clash 1 }
+                }
+                if {$clash} { continue }
+                odb::dbSBox_create $swire $m5 [expr {$x - $half}] $sy1 [expr {$x + $half}] $sy2 STRIPE
+                incr straps
+                foreach p $pins {
+                    odb::dbSBox_create $swire $via45 $x [expr {([lindex $p 1] + [lindex $p 3]) / 2}] STRIPE
+                    incr vias
+                }
+                foreach s $m6 {
+                    odb::dbSBox_create $swire $via56 $x [expr {([lindex $s 0] + [lindex $s 1]) / 2}] STRIPE
+                    incr vias
+                }
+            }
+        }
+    }
+    puts "pdn: $straps M5 straps and $vias vias added over $master_name"
+}
+
+tag_macro_straps fakeram_32x46 1.35
 
 # ---------------------------------------------------------------- connectivity
 check_power_grid -net $supply_net
