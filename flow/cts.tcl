@@ -242,8 +242,151 @@ foreach entry $macro_clocks {
 close $tap_report
 global_connect
 detailed_placement
-
 estimate_parasitics -placement
+
+# ---------------------------------------------------------------- clock gate taps
+# The tree builder hangs each clock gate on the upper tree and balances the
+# gated branches against the register tree only coarsely. In the third pass
+# bank 1's write-copy gate sat above the register tree's delay buffers, so
+# its registers led the others by about 145 ps at FF, and hold repair
+# stopped on that skew (RSZ-0064 after routing). Each gate fed from the
+# clk tree is moved to the tree net whose arrival, plus the gate's own
+# subtree delay, comes nearest the mean register arrival, within a radius.
+# A gate whose registers' mean arrival lies further than the tolerance (ps)
+# from the mean register arrival moves to a tree net within the radius (um).
+set gate_tap_tolerance 20
+set gate_tap_radius    40
+
+proc gated_register_mean {gate} {
+    set total 0.0
+    set count 0
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[string match BUF* [[$inst getMaster] getName]]} {
+                    set driven [[$inst findITerm Y] getNet]
+                    if {$driven ne "NULL"} {
+                        lappend next $driven
+                    }
+                    continue
+                }
+                set pin [get_pins -quiet [$iterm getName]]
+                if {$pin ne "" && [get_property $pin is_register_clock]} {
+                    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+                    incr count
+                }
+            }
+        }
+        set nets $next
+    }
+    if {$count == 0} {
+        return {}
+    }
+    return [list [expr {$total / $count}] $count]
+}
+
+proc retap_clock_gates {report_file tolerance radius weight} {
+    set block     [ord::get_db_block]
+    set target    [register_mean_arrival]
+    set taps      [tree_taps clk]
+    set tap_nets  [dict create]
+    # The macros' own drivers are no taps for a gate
+    set taps [lmap tap $taps {
+        expr {[string match *_clock [[lindex $tap 0] getName]] ? [continue] : $tap}
+    }]
+    foreach tap $taps {
+        dict set tap_nets [[lindex $tap 0] getName] 1
+    }
+    set report [open $report_file w]
+    puts $report [format "register mean arrival %.1f ps; gates moved when their registers' mean is more than %.1f ps off" \
+        $target $tolerance]
+    puts $report [format "%-56s %5s %9s %9s %9s" gate flops before after distance]
+    set moved 0
+    set kept  0
+    set error_before 0.0
+    set error_after  0.0
+    set gated 0
+    foreach gate [$block getInsts] {
+        if {![string match ICG* [[$gate getMaster] getName]]} {
+            continue
+        }
+        set clock_iterm [$gate findITerm CLK]
+        set clock_net   [$clock_iterm getNet]
+        if {$clock_net eq "NULL" || ![dict exists $tap_nets [$clock_net getName]]} {
+            continue
+        }
+        set mean [gated_register_mean $gate]
+        if {$mean eq ""} {
+            continue
+        }
+        lassign $mean sinks_mean flops
+        set gate_in  [get_property [get_pins [$clock_iterm getName]] arrival_max_rise]
+        set subtree  [expr {$sinks_mean - $gate_in}]
+        set wanted   [expr {$target - $subtree}]
+        set offset   [expr {$sinks_mean - $target}]
+        incr gated $flops
+        set error_before [expr {$error_before + $flops * abs($offset)}]
+        if {abs($offset) <= $tolerance} {
+            set error_after [expr {$error_after + $flops * abs($offset)}]
+            incr kept
+            continue
+        }
+        lassign [$gate getLocation] gx gy
+        set best ""
+        set best_score [expr {abs($offset)}]
+        foreach tap $taps {
+            lassign $tap net arrival x y
+            set distance [expr {(abs($x - $gx) + abs($y - $gy)) / 1000.0}]
+            if {$distance > $radius} {
+                continue
+            }
+            set score [expr {abs($arrival - $wanted) + $weight * $distance}]
+            if {$score < $best_score} {
+                set best_score $score
+                set best [list $net $arrival $distance]
+            }
+        }
+        if {$best eq "" || abs([lindex $best 1] - $wanted) > abs($offset) - $tolerance} {
+            set error_after [expr {$error_after + $flops * abs($offset)}]
+            incr kept
+            continue
+        }
+        lassign $best net arrival distance
+        $clock_iterm disconnect
+        $clock_iterm connect $net
+        set after [expr {$arrival - $wanted}]
+        set error_after [expr {$error_after + $flops * abs($after)}]
+        puts $report [format "%-56s %5d %9.1f %9.1f %9.1f" [$gate getName] $flops $offset $after $distance]
+        incr moved
+    }
+    if {$gated == 0} {
+        close $report
+        error "no gated register found behind a clock gate on the clk tree"
+    }
+    set summary [format "cts: %d clock gates moved, %d kept; gated registers' mean offset %.1f -> %.1f ps (tap estimate)" \
+        $moved $kept [expr {$error_before / $gated}] [expr {$error_after / $gated}]]
+    puts $report $summary
+    close $report
+    puts $summary
+}
+
+# Any error here is reported and the stage goes on with the gates as they
+# stand, since the repairs below serve either way; the report shows it.
+if {[catch {retap_clock_gates $out_dir/gate_taps.rpt $gate_tap_tolerance $gate_tap_radius \
+        $macro_tap_distance_weight} message]} {
+    puts "cts: ERROR clock gate taps stopped: $message"
+    set handle [open $out_dir/gate_taps.rpt a]
+    puts $handle "ERROR clock gate taps stopped: $message"
+    close $handle
+}
+estimate_parasitics -placement
+puts [format "cts: register mean arrival after the gate taps %.1f ps" [register_mean_arrival]]
 repair_clock_nets
 
 # ---------------------------------------------------------------- hclk against clk
