@@ -6,6 +6,9 @@ source flow/setup.tcl
 
 set in_dir  $build_dir/cts
 set out_dir [stage_dir groute]
+# Longest wire that repair_design leaves unbuffered on a slow net, in um,
+# as in the ECO round
+set slow_net_max_wire 80
 set_thread_count $thread_count
 
 # ---------------------------------------------------------------- design and corners
@@ -44,24 +47,88 @@ report_tns -digits 1              >> $out_dir/routed.rpt
 report_worst_slack -min -digits 1 >> $out_dir/routed.rpt
 write_db $out_dir/$design_name.unrepaired.odb
 
-# ---------------------------------------------------------------- setup repair on global routes
+# ---------------------------------------------------------------- repair on global routes
 # Setup fell by about 330 ps from the tree's estimates to the global routes,
 # so the worst endpoints are repaired here, where a new buffer still gets a
-# route of its own. repair_design is left out: here it had not finished its
-# first iteration after 17 minutes.
+# route of its own. A whole repair_design is left out: here it had not
+# finished its first iteration after 17 minutes. Only the nets that miss
+# the slew or capacitance limit on their global routes are opened to it,
+# with a wire-length limit, and hold is repaired after them. In the third
+# pass these two waited for the ECO round after detailed routing (1,118
+# slow nets and 810 hold buffers in run eco-3), whose routing then found
+# 18,299 nets to route again among the kept wires.
+proc slack_line {file tag} {
+    set handle [open $file a]
+    puts $handle "after $tag:"
+    close $handle
+    report_worst_slack -max -digits 1 >> $file
+    report_tns -digits 1              >> $file
+    report_worst_slack -min -digits 1 >> $file
+}
+
+proc repair_slow_nets {report max_length} {
+    report_check_types -max_slew -max_capacitance -violators > $report
+    set handle [open $report]
+    set names [dict create]
+    foreach line [split [read $handle] \n] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+        if {$net ne ""} {
+            dict set names [get_full_name $net] 1
+        }
+    }
+    close $handle
+    set block  [ord::get_db_block]
+    set locked {}
+    foreach net [$block getNets] {
+        if {![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend locked $net
+        }
+    }
+    set opened 0
+    foreach name [dict keys $names] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            $net setDoNotTouch 0
+            incr opened
+        }
+    }
+    repair_design -max_wire_length $max_length
+    foreach net $locked {
+        if {[$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+        }
+    }
+    puts "groute: $opened nets with slew or capacitance misses opened to repair"
+}
+
+set repair_log $out_dir/repairs.rpt
+file delete $repair_log
+slack_line $repair_log routed
 if {$groute_setup_repair} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_tns_share -verbose
-
-    # The incremental route takes its congestion settings afresh. Without
-    # them (50 iterations, no congestion allowed) run groute-6a was still in
-    # it after 45 minutes and was stopped. It routes only the changed nets
-    # into the existing usage, so a few iterations serve.
-    global_route -start_incremental -allow_congestion
-    detailed_placement
-    global_route -end_incremental -allow_congestion -congestion_iterations 5 \
-        -congestion_report_file $out_dir/congestion_repaired.rpt
-    estimate_parasitics -global_routing
+    slack_line $repair_log setup
 }
+repair_slow_nets $out_dir/electrical.rpt $slow_net_max_wire
+slack_line $repair_log "slow nets"
+# Hold repair may not take setup slack here, as in the ECO round
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+repair_timing -hold -hold_margin $hold_margin -verbose
+slack_line $repair_log hold
+
+# The incremental route takes its congestion settings afresh. Without
+# them (50 iterations, no congestion allowed) run groute-6a was still in
+# it after 45 minutes and was stopped. It routes only the changed nets
+# into the existing usage, so a few iterations serve.
+global_route -start_incremental -allow_congestion
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_iterations 5 \
+    -congestion_report_file $out_dir/congestion_repaired.rpt
+estimate_parasitics -global_routing
+slack_line $repair_log incremental
 
 # ---------------------------------------------------------------- reports
 report_stage $out_dir

@@ -227,11 +227,11 @@ the protocol models.
 | `make ci` | the test command: lock, design, bench, coverage and mutant checks, the flow through placement, the floorplan check and the early sign-off run |
 | `make bench` | every bench run on the RTL |
 | `make model` | the Murphi protocol models (outside CI, several minutes) |
-| `make place` | synthesis, scan flops, floorplan, grid and placement |
-| `make cts` | clock gate splitting, macro clock drivers, clock trees, setup and hold repair |
-| `make groute` | global routing with the track budgets |
+| `make place` | synthesis, scan flops, floorplan, grid (with the stub ends and the tag macros' straps) and placement |
+| `make cts` | clock gate splitting, clock trees, macro clock drivers, clock gates moved to tree nets nearer the register arrival, `hclk` chain, setup and hold repair |
+| `make groute` | global routing with the track budgets, then setup repair, nets slow on their global routes and hold in `func` on global-route parasitics, and an incremental route |
 | `make route` | detailed routing and extraction |
-| `make eco` | the first ECO round: grid stub ends, supply straps over the tag macros, `hclk` chain, nets slow on their routed wires, setup and hold repair in `func` on extracted wires, hold repair in `shift` in a session of its own, then one routing of the changed nets |
+| `make eco` | the first ECO round: `hclk` chain, nets slow on their routed wires, setup and hold repair in `func` on extracted wires, hold repair in `shift` in a session of its own, then one routing of the changed nets |
 | `make eco_resume` | the first ECO round's routing alone, on its kept repaired database, for a round whose routing was stopped |
 | `make eco_shift` | a second ECO round in `shift`, from the first round's routed database: slow nets and hold in shift mode |
 | `make final` | fill, netlist, DEF and GDS, from the first ECO round's database, or with `FINAL_FROM=route` (or `eco_shift`) from that stage's |
