@@ -50,13 +50,15 @@ write_db $out_dir/$design_name.unrepaired.odb
 # ---------------------------------------------------------------- repair on global routes
 # Setup fell by about 330 ps from the tree's estimates to the global routes,
 # so the worst endpoints are repaired here, where a new buffer still gets a
-# route of its own. A whole repair_design is left out: here it had not
-# finished its first iteration after 17 minutes. Only the nets that miss
-# the slew or capacitance limit on their global routes are opened to it,
-# with a wire-length limit, and hold is repaired after them. In the third
-# pass these two waited for the ECO round after detailed routing (1,118
-# slow nets and 810 hold buffers in run eco-3), whose routing then found
-# 18,299 nets to route again among the kept wires.
+# route of its own. The resizer routes each change at once on these
+# parasitics, and in a congested design each such route takes seconds: a
+# whole repair_design had not finished its first iteration after 17 minutes
+# (third pass), and one opened to the 2,264 pins that miss the slew or
+# capacitance limit on their global routes was still in its first after 16
+# minutes, all of them in the global router (run groute-9a, stopped). So
+# those nets are repaired as the ECO round repairs them, on placement
+# estimates with a wire-length limit, inside the incremental route, which
+# then routes their new buffers. Hold is left to the ECO round.
 proc slack_line {file tag} {
     set handle [open $file a]
     puts $handle "after $tag:"
@@ -96,13 +98,14 @@ proc repair_slow_nets {report max_length} {
             incr opened
         }
     }
+    estimate_parasitics -placement
     repair_design -max_wire_length $max_length
     foreach net $locked {
         if {[$net isDoNotTouch]} {
             $net setDoNotTouch 0
         }
     }
-    puts "groute: $opened nets with slew or capacitance misses opened to repair"
+    puts "groute: $opened nets with slew or capacitance misses repaired on placement estimates"
 }
 
 set repair_log $out_dir/repairs.rpt
@@ -112,23 +115,18 @@ if {$groute_setup_repair} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_tns_share -verbose
     slack_line $repair_log setup
 }
-repair_slow_nets $out_dir/electrical.rpt $slow_net_max_wire
-slack_line $repair_log "slow nets"
-# Hold repair may not take setup slack here, as in the ECO round
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin $hold_margin -verbose
-slack_line $repair_log hold
 
 # The incremental route takes its congestion settings afresh. Without
 # them (50 iterations, no congestion allowed) run groute-6a was still in
 # it after 45 minutes and was stopped. It routes only the changed nets
 # into the existing usage, so a few iterations serve.
 global_route -start_incremental -allow_congestion
+repair_slow_nets $out_dir/electrical.rpt $slow_net_max_wire
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_iterations 5 \
     -congestion_report_file $out_dir/congestion_repaired.rpt
 estimate_parasitics -global_routing
-slack_line $repair_log incremental
+slack_line $repair_log "slow nets and incremental route"
 
 # ---------------------------------------------------------------- reports
 report_stage $out_dir

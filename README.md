@@ -211,7 +211,7 @@ Known weaknesses, found by tests, probes or reading, and not yet mended:
 CI (`.ci/run`, which calls `make ci`) passed in 34 minutes in a clean clone of commit 267d4bc
 with an empty HOME, most of it synthesis, placement and the mutants, against the 20 minutes
 aimed at. That clone had no copy of the locked limits beside it, so its `lock` check read N/A.
-CI has not run since on the RTL, synthesis script and flow that changed after that commit.
+On the landing of commit 2f51820 it passed in 1,925 s (32 minutes).
 
 ## Tools
 
@@ -229,7 +229,7 @@ the protocol models.
 | `make model` | the Murphi protocol models (outside CI, several minutes) |
 | `make place` | synthesis, scan flops, floorplan, grid (with the stub ends and the tag macros' straps) and placement |
 | `make cts` | clock gate splitting, clock trees, macro clock drivers, clock gates moved to tree nets nearer the register arrival, `hclk` chain, setup and hold repair |
-| `make groute` | global routing with the track budgets, then setup repair, nets slow on their global routes and hold in `func` on global-route parasitics, and an incremental route |
+| `make groute` | global routing with the track budgets, setup repair on global-route parasitics, the nets slow on their global routes repaired on placement estimates, and an incremental route |
 | `make route` | detailed routing and extraction |
 | `make eco` | the first ECO round: `hclk` chain, nets slow on their routed wires, setup and hold repair in `func` on extracted wires, hold repair in `shift` in a session of its own, then one routing of the changed nets |
 | `make eco_resume` | the first ECO round's routing alone, on its kept repaired database, for a round whose routing was stopped |
