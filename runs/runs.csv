@@ -48,3 +48,9 @@ groute-8,cts-9 database; flow of commit 815606e; 12 extra iterations (47 min); s
 route-4,groute-8 database; flow of commit 815606e (route stage unchanged since); 20 router iterations (2 h 20 min; 14 threads; peak 31.7 GB); 12 violations left (6 metal spacing; 5 shorts; 1 end-of-line) between x = 212.0 and 212.7 um along the root store's east macro; extracted; SS libraries only (hold at SS),route,-317.3,-827942.4,-122.2,,12,
 rtl-route4-probe,sign-off rtl and equiv on a netlist of the route-4 database (scratch configuration; not sign-off): equiv 6 of 6; rtl 7 of 8 with only the stale pending row failing (128 of 84548 compare points rest on 20000 random cycles),rtl,,,,,,
 eco-3,route-4 database; flow of commit 45a6d4c; first ECO round (14 threads); repair sessions: slow nets (1118 nets); setup on 25% of 9283 endpoints; func hold (RSZ-0064 at u_xbar.u_bank1.bus_minor[0]_reg/D); shift hold -103.8 to +2.0 ps with 539 buffers; changed nets estimated; routing of 18299 touched nets retried after DRT-1231 (first iteration of the second attempt: 101089 violations) and stopped in the second iteration at the end of the working session,eco,-48.8,-9110.8,-75.9,,,
+synth-10,RTL of commit aebd153; synthesis script of commit c7cfea7; empty build folder; 140653 cells,synth,,,,,,35259
+place-8,netlist of synth-10; flow of commit 8b807ac (grid stub ends and tag-macro straps drawn at the floorplan); routability-driven global placement; ideal clocks; 8 threads,place,-31.5,-112.9,13.3,,,39493
+cts-10,place-8 database; flow of commit 703e75d (clock gates moved to tree nets nearer the register arrival: 14 of 607); hclk chain of 12 BUFx4; 7386 hold buffers; 8 threads,cts,-141.2,-8266.1,1.3,,,41935
+groute-9a,cts-10 database; flow of commit e68df41; 12 extra iterations; setup repair on global-route parasitics of 491 of 4910 endpoints (-639.0 to -185.3 ps); then repair_design on the 2264 slow pins stopped after 16 minutes in its first iteration (each new buffer routed at once by the global router); no database but the unrepaired one,groute,-185.3,-177871.6,-49.9,781,,
+groute-9,cts-10 database; flow of commit 5d9c026; route identical to groute-9a (781 overflow: M4 332; M6 294; M2 131); setup repair -639.0 to -185.3 ps; 592 slow nets repaired on placement estimates (549 buffers in 467 long nets) inside the incremental route; 1271 slew pins left on global-route parasitics; 8 threads; stage report after the incremental route,groute,-260.6,-189732.3,-49.4,781,,42070
+route-5u,copy of groute-9a's unrepaired database (global route before any repair); route stage of commit 5d9c026 in a build folder of its own; 20 router iterations (2 h 04 min; 12 threads; peak 31.4 GB); 15 violations left (6 end-of-line keep-out; 1 end-of-line spacing; 3 metal spacing; 5 shorts) between x = 210.9 and 212.7 um along the root store's high data macro; extracted; SS libraries only (hold at SS),route,-601.4,-646092.8,-55.2,,15,

@@ -32,12 +32,19 @@ left at the root store's east macro, -317.3 ps on extracted wires at SS). Its EC
 (`eco-3`) takes the flow of commit 45a6d4c, which routes the changes of both modes once and
 adds supply straps over the tag macros; its repair sessions have ended, and its routing was
 stopped in the router's second iteration at the end of the working session (`make eco_resume`
-routes the kept repaired database). Bench, mutant and coverage figures come from the current RTL
-and bench (commit 786d92d). No figure here is signed off.
+routes the kept repaired database). The fourth pass (`runs/fourth-pass.rst`) repeats the
+third from synthesis in an empty build folder with the flow of commits 8b807ac (grid stub ends
+and the tag macros' straps drawn at the floorplan), 703e75d (clock gates moved to tree nets
+nearer the register arrival) and 5d9c026 (slow nets repaired in the global route stage) through
+runs `synth-10`, `place-8`, `cts-10` and `groute-9` (-260.6 ps on global-route parasitics);
+its detailed route has not run. Run `route-5u` routed that pass's global route before any
+repair, beside `groute-9`, to a final database and GDS (15 router violations, -601.4 ps
+extracted). Bench, mutant and coverage figures come from the current RTL and bench (commit
+786d92d). No figure here is signed off.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 27 ps uncertainty | 0.909 ns, setup met | second pass, sign-off's `func` SS timing on the routed block: WNS -573.6 ps with 7,659 of 57,787 endpoints failing (TNS -561.4 ns), -358.3 ps at TT and -246.5 ps at FF (sign-off `slack`), against -48.3 ps placed, -85.5 ps after the tree and -412.1 ps at global route; a repair-only ECO probe on its extracted wires reached -53.8 ps (TNS -10.9 ns) before routing its changes (`eco-2-probe`); third pass -83.9 ps after the tree (`cts-9`), -480.0 ps at global route and -258.5 ps after setup repair on global-route parasitics and the incremental route (`groute-8`), -317.3 ps routed and extracted (`route-4`, TNS -827.9 ns), -48.8 ps after the ECO round's repair sessions with changed nets estimated (`eco-3`, routing not ended); the ECO round's repair sessions took the second pass's routed database to -31.8 ps with changed nets estimated (`eco-trial-8`, not routed); first pass -516.2 ps at SS, -268.7 ps at TT, -135.6 ps at FF | missed |
+| core clock at SS, 5% OCV, 27 ps uncertainty | 0.909 ns, setup met | second pass, sign-off's `func` SS timing on the routed block: WNS -573.6 ps with 7,659 of 57,787 endpoints failing (TNS -561.4 ns), -358.3 ps at TT and -246.5 ps at FF (sign-off `slack`), against -48.3 ps placed, -85.5 ps after the tree and -412.1 ps at global route; a repair-only ECO probe on its extracted wires reached -53.8 ps (TNS -10.9 ns) before routing its changes (`eco-2-probe`); fourth pass -141.2 ps after the tree (`cts-10`), -639.0 ps at global route and -260.6 ps after setup repair, slow nets and the incremental route (`groute-9`), not routed; third pass -83.9 ps after the tree (`cts-9`), -480.0 ps at global route and -258.5 ps after setup repair on global-route parasitics and the incremental route (`groute-8`), -317.3 ps routed and extracted (`route-4`, TNS -827.9 ns), -48.8 ps after the ECO round's repair sessions with changed nets estimated (`eco-3`, routing not ended); the ECO round's repair sessions took the second pass's routed database to -31.8 ps with changed nets estimated (`eco-trial-8`, not routed); first pass -516.2 ps at SS, -268.7 ps at TT, -135.6 ps at FF | missed |
 | fabric clock | 2.0 ns | worst `hclk` setup slack +301.6 ps at SS on the second pass's routed block, +289.1 ps on the first (sign-off's `func` SS reports) | met, not signed off |
 | hold at FF | met | third pass, ECO round's repair sessions with changed nets estimated (`eco-3`): `func` -75.9 ps left at one bank register (RSZ-0064), `shift` +2.0 ps; second pass: `func` FF -71.5 ps, 1,729 endpoints (-28.9 ns); `shift` FF -203.0 ps, 1,932 endpoints (-54.9 ns), from `hclk` to `clk` flops; first pass `func` FF -65.9 ps and `shift` FF -270.8 ps | missed |
 | throughput, `HASH_LANES` = 2 | at most 8 cycles a line per lane (one line every 4 cycles, 17.6 GB/s) | 2040 x 2 / 511 = 7.98 (`test=workload`) | met on RTL |
@@ -47,8 +54,8 @@ and bench (commit 786d92d). No figure here is signed off.
 | SLVT share | at most 25% of cells | 1.77% of 171,736 cells in the second pass's final database (project's check) | met |
 | scan | 16 chains within 10% | third pass, netlist of the tree stage (`cts-8`): 16 chains of 1,689 to 1,690 flops flushed by the project's shift simulation, the 225 key flops read as zero after `test_mode`, and the eight gated port outputs held on all 3,444 shift edges; copies with a broken chain and with a held key rejected. The second pass's final netlist (1,690 to 1,691 flops) fails the port test on all eight outputs. Sign-off's `gatesim` passes all 24 items on the `cts-9` netlist with the bench of commit 786d92d (scratch configuration, `gatesim-cts9-probe`) | met on the tree-stage netlist |
 | static IR drop | at most 3% per rail | VDD 3.43% (24 mV) at bank 1's tag macro on both passes (sign-off `ir`); 2.07% with the ECO round's straps over the tag macros added to the second pass's final database (sign-off's drop script rerun in a scratch folder, `ir-tag-straps-probe`, not sign-off) | missed |
-| global route | no overflow | third pass 805 (`groute-8`: M4 417, M6 253, M2 116), 864 from `cts-8` (`groute-6a`); second pass 539 (`groute-5`: M4 294, M6 130, M2 100), 533 with resistance-aware layer choice (trial); first pass 1,018 | missed |
-| detailed route, DRC, LVS | clean | third pass: 12 router violations after 20 iterations (`route-4`), all at the root store's east macro; second pass: no router violation after 13 iterations (`route-3`); sign-off's `routing` and `lvs` pass; `drc` finds 4 markers of V7.M7.EN.1 at y = 6.75 um on the 161 of 805 windows it reads; first pass: 7 router violations, `drc` V7.M7.EN.1 (100 markers), `lvs` 3 shorts | router, routing check and LVS met, DRC open |
+| global route | no overflow | fourth pass 781 (`groute-9`: M4 332, M6 294, M2 131); third pass 805 (`groute-8`: M4 417, M6 253, M2 116), 864 from `cts-8` (`groute-6a`); second pass 539 (`groute-5`: M4 294, M6 130, M2 100), 533 with resistance-aware layer choice (trial); first pass 1,018 | missed |
+| detailed route, DRC, LVS | clean | fourth pass's unrepaired global route (`route-5u`): 15 router violations after 20 iterations, at the same macro edge as `route-4`; third pass: 12 router violations after 20 iterations (`route-4`), all at the root store's east macro; second pass: no router violation after 13 iterations (`route-3`); sign-off's `routing` and `lvs` pass; `drc` finds 4 markers of V7.M7.EN.1 at y = 6.75 um on the 161 of 805 windows it reads; first pass: 7 router violations, `drc` V7.M7.EN.1 (100 markers), `lvs` 3 shorts | router, routing check and LVS met, DRC open |
 | reserved M7 tracks | no block wire, pin or supply shape | 23,999 M7 shapes of the second pass's final database clear of the 1,772 reserved tracks (project's check) | met |
 | clock tree, SS | skew and insertion written down | second pass, routed and extracted: `clk` 462.3 to 576.0 ps over 26,976 sinks, skew 113.8 ps (first pass 152.1 ps); `hclk` 134.8 to 137.6 ps before an ECO chain (project's clock report); sign-off `clocks` on the second pass: port skew 46.1 ps against 45.45 ps (1 of 3,525 port registers) and clock slew 118.1 ps at TT against 60 ps (50 of 27,064 pins) | written down; sign-off `clocks` open |
 | mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | met |
@@ -101,7 +108,10 @@ detailed routing (`route-4`) left 12 router violations at the root store's east 
 its tree-stage netlist `gatesim` passes (scratch configurations, `rtl-route4-probe` and
 `gatesim-cts9-probe`). Its ECO round repaired setup to -48.8 ps and shift-mode hold to +2.0
 ps on estimates (section 8 of the run record); the round's routing, fill, GDS and whole
-sign-off have not ended. `make signoff` has not run from a clean checkout: its stages take about ten
+sign-off have not ended. The fourth pass (`runs/fourth-pass.rst`) rebuilt every stage
+up to global routing in an empty build folder, with the grid's stub ends and the tag macros'
+straps drawn at the floorplan, and reads -260.6 ps on global-route parasitics after repair
+(`groute-9`); it has not been detail-routed. `make signoff` has not run from a clean checkout: its stages take about ten
 hours in all here (detailed routing about 2.5 hours and a whole sign-off run about 5.5 hours),
 and it has not been run end to end. The block is not signed off.
 
@@ -190,7 +200,11 @@ Known weaknesses, found by tests, probes or reading, and not yet mended:
 - The detailed router needs about 32 GB on this design, beside which a whole sign-off run (19
   GB) does not fit in the machine's 48 GB.
 - Repair on global-route parasitics did not finish its first `repair_design` iteration in 17
-  minutes, so the global route stage runs only setup repair (about 40 minutes). Its
+  minutes, so the global route stage runs only setup repair (about 40 minutes) on those
+  parasitics. Opened only to the 2,264 slow pins, it was still in its first iteration after
+  16 minutes in `groute-9a`, its stack in the global router, which the resizer calls for each
+  new buffer; since commit 5d9c026 the stage repairs those nets on placement estimates, which
+  left 1,271 of them slow on their global routes (`groute-9`). Its
   incremental route afterwards ran over 45 minutes without output in `groute-6a`, with the
   default 50 iterations and no congestion allowed, and was stopped; bounded since commit
   815606e, it ended in a few minutes in `groute-8`.
@@ -203,6 +217,10 @@ Known weaknesses, found by tests, probes or reading, and not yet mended:
   wires, `holdpath-eco-3`). The hold buffers then sit on a chain that the endpoint's setup
   paths share, which reads -270.6 ps there in the same scratch timing. Clock gates' branches
   against the register tree are not balanced by the flow.
+- Both detailed routes of the congested hotspot left their last violations at one place: the
+  east edge of the root store's high data macro (x = 212.53 um, off the 54 nm site grid),
+  between y = 175 and 193 um, on M4 at the macro's edge and on M6 (12 in `route-4`, 15 in
+  `route-5u`). The floorplan has not changed there yet.
 - Every stage's content stamp includes `flow/setup.tcl`, so a change to any stage's setting
   reruns synthesis and every later stage. After such changes in the first pass the stamps of
   the unaffected stages were rewritten by hand, which the stamps cannot tell from a rerun. The
