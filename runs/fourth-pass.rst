@@ -170,3 +170,46 @@ The grid check passes with the stub ends and the tag macros' straps drawn at the
 The four shorts are the router's five at the root store's macro edge (section 5); the second
 pass, whose router left no violation, passed `lvs`. So the macro edge there needs a floorplan
 change before the pass's own route can pass `lvs`.
+
+Clock gate branches after routing (run `gate-lead-route-5u`, scratch timing of `route-5u`'s
+database on its extracted wires, both corners). The tree is that of `cts-10`, which the global
+route's repairs leave alone, so the figures hold for the pass's own route too::
+
+    registers 27064, mean arrival late (SS) 493.8 ps, early (FF) 266.4 ps
+    gates 609; early mean more than 30 ps ahead: 2; more than 60 ps: 0
+    _243263_                                                       11 late   -44.0 early   -37.2
+    u_xbar.u_bank1.u_write_copy_gate.u_icg_split13                 32 late   -36.4 early   -21.4
+    _243238_                                                       28 late    68.9 early    47.5
+
+No gate's registers now lead the register mean by more than 37.2 ps at FF, where bank 1's
+write-copy gate led by about 145 ps in the third pass's ECO round; the latest branches trail
+it by up to 68.9 ps at SS. Which part of the change the gate taps made (14 gates moved) and
+which the new tree itself made is not separated.
+
+Sign-off's `ir`, `power`, `crossings` and `size` checks then ran on the same database in a
+second scratch `--only` run (lines added to `fourth/signoff-route-5u-probe.txt`)::
+
+    PASS  size         2 of 2 items passed, 39 s
+    PASS  crossings    11 of 11 items passed, 290 s
+    PASS  power        4 of 4 items passed, 700 s
+    FAIL  ir           2 of 3 items passed, 1328 s
+            fail pending/*: nothing fails under the pending row skikda_mee:ir: remove the row
+
+Its drop items read 2.0676% (14.5 mV) on VDD and 1.3766% (9.64 mV) on VSS, both at bank 1's
+tag macro, against at most 3%: the straps that the floorplan now draws give the figure that the
+probe on the second pass's database gave (2.07%). The `ir` pending row is removed. No whole
+sign-off run has judged it.
+
+The project's scan shift simulation on `route-5u`'s final netlist with the chains of
+`place-8` (`make check-scan`)::
+
+    chain  0  length  1689  parity 1  flushed, 65 pattern bits matched
+    key       225 flops, 0 unknown, 0 not cleared after 5 cycles of test_mode
+    ports     8 gated outputs on 3444 shift edges, 0 failures
+    SCAN PASS
+    broken copy: chain 0 length 1689: 34 of 65 pattern bits wrong
+    held-key copy: key       225 flops, 0 unknown, 225 not cleared after 5 cycles of test_mode
+
+and its clock report (`make check-clocks`, extracted wires) passes in both modes at SS and FF,
+with `clk` at SS from 444.2 to 570.8 ps over 26,976 sinks (skew 126.6 ps) and `hclk` from
+432.4 to 454.4 ps; at FF `clk` spans 274.7 to 367.4 ps (92.6 ps).

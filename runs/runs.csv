@@ -54,3 +54,6 @@ cts-10,place-8 database; flow of commit 703e75d (clock gates moved to tree nets 
 groute-9a,cts-10 database; flow of commit e68df41; 12 extra iterations; setup repair on global-route parasitics of 491 of 4910 endpoints (-639.0 to -185.3 ps); then repair_design on the 2264 slow pins stopped after 16 minutes in its first iteration (each new buffer routed at once by the global router); no database but the unrepaired one,groute,-185.3,-177871.6,-49.9,781,,
 groute-9,cts-10 database; flow of commit 5d9c026; route identical to groute-9a (781 overflow: M4 332; M6 294; M2 131); setup repair -639.0 to -185.3 ps; 592 slow nets repaired on placement estimates (549 buffers in 467 long nets) inside the incremental route; 1271 slew pins left on global-route parasitics; 8 threads; stage report after the incremental route,groute,-260.6,-189732.3,-49.4,781,,42070
 route-5u,copy of groute-9a's unrepaired database (global route before any repair); route stage of commit 5d9c026 in a build folder of its own; 20 router iterations (2 h 04 min; 12 threads; peak 31.4 GB); 15 violations left (6 end-of-line keep-out; 1 end-of-line spacing; 3 metal spacing; 5 shorts) between x = 210.9 and 212.7 um along the root store's high data macro; extracted; SS libraries only (hold at SS),route,-601.4,-646092.8,-55.2,,15,
+checks-route-5u,project's own checks on route-5u's final database and netlist: reserved M7 pass (27400 shapes; copy with a wire on a reserved track rejected); SLVT 1.62% of 172320 cells; scan shift simulation pass (16 chains of 1689 to 1690 flops; 225 key flops clear; 8 gated outputs held on 3444 shift edges; broken and held-key copies rejected); clock report pass in func and shift at SS and FF (clk skew 126.6 ps at SS on extracted wires),checks,,,,,,
+signoff-route-5u-probe,sign-off --only on route-5u's final database through a scratch checkout (not sign-off): structure; equiv; placement; grid; macros; size; crossings and power pass; lvs fails with 4 shorts at the root store's macro edge; ir drop/VDD 2.07% (14.5 mV) and drop/VSS 1.38% at bank 1's tag macro (pass; only the stale pending row fails),signoff,,,,,,
+gate-lead-route-5u,scratch timing of route-5u on its extracted wires: 609 clock gates; registers' mean arrival per gate against the register mean (493.8 ps SS; 266.4 ps FF): at most 37.2 ps early at FF (2 gates over 30 ps); at most 68.9 ps late at SS,cts,,,,,,
