@@ -221,6 +221,10 @@ Known weaknesses, found by tests, probes or reading, and not yet mended:
   east edge of the root store's high data macro (x = 212.53 um, off the 54 nm site grid),
   between y = 175 and 193 um, on M4 at the macro's edge and on M6 (12 in `route-4`, 15 in
   `route-5u`). The floorplan has not changed there yet.
+- The slow-net repair procedure stands twice, in the global route stage and in the ECO stage
+  (`flow/global_route.tcl` and `flow/eco.tcl`). One shared copy waits for the next change of
+  the global route stage, so that the kept global route of `groute-9` stays current for its
+  detailed route.
 - Every stage's content stamp includes `flow/setup.tcl`, so a change to any stage's setting
   reruns synthesis and every later stage. After such changes in the first pass the stamps of
   the unaffected stages were rewritten by hand, which the stamps cannot tell from a rerun. The
