@@ -213,3 +213,14 @@ The project's scan shift simulation on `route-5u`'s final netlist with the chain
 and its clock report (`make check-clocks`, extracted wires) passes in both modes at SS and FF,
 with `clk` at SS from 444.2 to 570.8 ps over 26,976 sinks (skew 126.6 ps) and `hclk` from
 432.4 to 454.4 ps; at FF `clk` spans 274.7 to 367.4 ps (92.6 ps).
+
+Sign-off's `drc` then ran on the same database (third scratch `--only` run, 1,008 s)::
+
+    FAIL  drc          3 of 4 items passed, 1008 s
+            fail pending/*: nothing fails under the pending row skikda_mee:drc: remove the row
+            note: the deck ran on 161 of the die's 805 windows; --seed draws others
+            note: 101393 markers lie in 16 rules that stock blocks break too, and are not judged
+
+On the 161 windows it reads, where the second pass had 4 markers of V7.M7.EN.1 at the
+core's south edge, no judged marker is left, so the stub ends drawn at the floorplan serve, and
+the `drc` pending row is removed. The other 644 windows were not read.

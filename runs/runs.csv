@@ -57,3 +57,4 @@ route-5u,copy of groute-9a's unrepaired database (global route before any repair
 checks-route-5u,project's own checks on route-5u's final database and netlist: reserved M7 pass (27400 shapes; copy with a wire on a reserved track rejected); SLVT 1.62% of 172320 cells; scan shift simulation pass (16 chains of 1689 to 1690 flops; 225 key flops clear; 8 gated outputs held on 3444 shift edges; broken and held-key copies rejected); clock report pass in func and shift at SS and FF (clk skew 126.6 ps at SS on extracted wires),checks,,,,,,
 signoff-route-5u-probe,sign-off --only on route-5u's final database through a scratch checkout (not sign-off): structure; equiv; placement; grid; macros; size; crossings and power pass; lvs fails with 4 shorts at the root store's macro edge; ir drop/VDD 2.07% (14.5 mV) and drop/VSS 1.38% at bank 1's tag macro (pass; only the stale pending row fails),signoff,,,,,,
 gate-lead-route-5u,scratch timing of route-5u on its extracted wires: 609 clock gates; registers' mean arrival per gate against the register mean (493.8 ps SS; 266.4 ps FF): at most 37.2 ps early at FF (2 gates over 30 ps); at most 68.9 ps late at SS,cts,,,,,,
+signoff-route-5u-drc-probe,sign-off --only drc on route-5u's final database through a scratch checkout (not sign-off; 161 of 805 windows; 1008 s): no judged marker; only the stale pending row fails (the second pass had 4 markers of V7.M7.EN.1 on the same windows),signoff,,,,,,
