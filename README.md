@@ -55,7 +55,7 @@ extracted). Bench, mutant and coverage figures come from the current RTL and ben
 | scan | 16 chains within 10% | fourth pass, `route-5u`'s final netlist: 16 chains of 1,689 to 1,690 flops flushed, key clear, eight gated outputs held on 3,444 shift edges, broken and held-key copies rejected (`checks-route-5u`); third pass, netlist of the tree stage (`cts-8`): 16 chains of 1,689 to 1,690 flops flushed by the project's shift simulation, the 225 key flops read as zero after `test_mode`, and the eight gated port outputs held on all 3,444 shift edges; copies with a broken chain and with a held key rejected. The second pass's final netlist (1,690 to 1,691 flops) fails the port test on all eight outputs. Sign-off's `gatesim` passes all 24 items on the `cts-9` netlist with the bench of commit 786d92d (scratch configuration, `gatesim-cts9-probe`) | met on the tree-stage netlist |
 | static IR drop | at most 3% per rail | fourth pass's floorplan with the tag macros' straps, on `route-5u`'s final database: VDD 2.07% (14.5 mV), VSS 1.38%, at bank 1's tag macro (sign-off `ir` in a scratch `--only` run, `signoff-route-5u-probe`); VDD 3.43% (24 mV) at bank 1's tag macro on the first two passes (sign-off `ir`); 2.07% with the ECO round's straps over the tag macros added to the second pass's final database (sign-off's drop script rerun in a scratch folder, `ir-tag-straps-probe`, not sign-off) | met on `route-5u`, not signed off |
 | global route | no overflow | fourth pass 781 (`groute-9`: M4 332, M6 294, M2 131); third pass 805 (`groute-8`: M4 417, M6 253, M2 116), 864 from `cts-8` (`groute-6a`); second pass 539 (`groute-5`: M4 294, M6 130, M2 100), 533 with resistance-aware layer choice (trial); first pass 1,018 | missed |
-| detailed route, DRC, LVS | clean | fourth pass's unrepaired global route (`route-5u`): 15 router violations after 20 iterations, at the same macro edge as `route-4`; on its final database sign-off's `drc` finds no judged marker on the 161 of 805 windows it reads and `lvs` finds 4 shorts at that edge (scratch `--only` runs, `signoff-route-5u-probe`); third pass: 12 router violations after 20 iterations (`route-4`), all at the root store's east macro; second pass: no router violation after 13 iterations (`route-3`); sign-off's `routing` and `lvs` pass; `drc` finds 4 markers of V7.M7.EN.1 at y = 6.75 um on the 161 of 805 windows it reads; first pass: 7 router violations, `drc` V7.M7.EN.1 (100 markers), `lvs` 3 shorts | router, routing check and LVS met, DRC open |
+| detailed route, DRC, LVS | clean | fourth pass's unrepaired global route (`route-5u`): 15 router violations after 20 iterations, at the same macro edge as `route-4`; on its final database sign-off's `drc` finds no judged marker on the 161 of 805 windows it reads and `lvs` finds 4 shorts at that edge (scratch `--only` runs, `signoff-route-5u-probe`); third pass: 12 router violations after 20 iterations (`route-4`), all at the root store's east macro; second pass: no router violation after 13 iterations (`route-3`); sign-off's `routing` and `lvs` pass; `drc` finds 4 markers of V7.M7.EN.1 at y = 6.75 um on the 161 of 805 windows it reads; first pass: 7 router violations, `drc` V7.M7.EN.1 (100 markers), `lvs` 3 shorts | router and LVS missed on `route-5u` at one macro edge; DRC met on the windows read; not signed off |
 | reserved M7 tracks | no block wire, pin or supply shape | 27,400 M7 shapes of `route-5u`'s final database clear (project's check); 23,999 M7 shapes of the second pass's final database clear of the 1,772 reserved tracks (project's check) | met |
 | clock tree, SS | skew and insertion written down | fourth pass, `route-5u`'s final database, extracted: `clk` 444.2 to 570.8 ps over 26,976 sinks, skew 126.6 ps; `hclk` 432.4 to 454.4 ps (project's clock report); second pass, routed and extracted: `clk` 462.3 to 576.0 ps over 26,976 sinks, skew 113.8 ps (first pass 152.1 ps); `hclk` 134.8 to 137.6 ps before an ECO chain (project's clock report); sign-off `clocks` on the second pass: port skew 46.1 ps against 45.45 ps (1 of 3,525 port registers) and clock slew 118.1 ps at TT against 60 ps (50 of 27,064 pins) | written down; sign-off `clocks` open |
 | mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | met |
