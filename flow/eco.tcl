@@ -41,6 +41,16 @@ set eco_tns_share        25
 # given the next drive strength (the clock-slew limit is 60 ps at TT).
 set clock_gate_slew_ps   70
 set clock_gate_sizes     {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+# Clock-tree buffers (CTS names them clkbuf_*) are given the next size when
+# a pin they drive sees more slew than this at SS, or when a register they
+# clock is later than the clk registers' mean arrival by more than the late
+# limit. Sign-off's clock slew limit is 60 ps at TT, which final-r7 read as
+# about 72 ps at SS on its registers (ratio 0.84 at u_wb.chain_counter[0]);
+# its port skew limit is 45.45 ps over the mean at SS, and the registers over
+# it sat on seven BUFx8 leaves of 20 registers each.
+set clock_leaf_slew_ps   68
+set clock_leaf_late_ps   38
+set clock_leaf_sizes     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 # Longest wire that repair_design leaves unbuffered on a slow net, in um
 set eco_max_wire_length  80
 
@@ -126,6 +136,64 @@ proc resize_clock_gates {limit sizes} {
     return $count
 }
 
+# ---------------------------------------------------------------- clock-tree buffer drive
+# Worst slew at the pins that a clock-tree buffer drives, and how far its
+# latest register is behind the clk registers' mean arrival (ps, SS)
+proc clock_leaf_state {inst mean} {
+    set net [[$inst findITerm Y] getNet]
+    set slew 0.0
+    set late -1e9
+    if {$net eq "NULL"} {
+        return [list $slew $late]
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set pin  [get_pins [$iterm getName]]
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+        set master [[$iterm getInst] getMaster]
+        if {[[$iterm getMTerm] getName] eq "CLK" && [string match {[DS]DF*} [$master getName]]} {
+            set late [expr {max($late, [get_property $pin arrival_max_rise] - $mean)}]
+        }
+    }
+    return [list $slew $late]
+}
+
+proc resize_clock_leaves {slew_limit late_limit sizes} {
+    set block [ord::get_db_block]
+    set db    [ord::get_db]
+    set mean  [mean_register_arrival clk]
+    set count 0
+    set slow  0
+    set lates 0
+    set worst_slew 0.0
+    set worst_late -1e9
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} {
+            continue
+        }
+        set index [lsearch $sizes [[$inst getMaster] getName]]
+        if {$index < 0} {
+            continue
+        }
+        lassign [clock_leaf_state $inst $mean] slew late
+        set worst_slew [expr {max($worst_slew, $slew)}]
+        set worst_late [expr {max($worst_late, $late)}]
+        set over_slew [expr {$slew > $slew_limit}]
+        set over_late [expr {$late > $late_limit}]
+        incr slow  $over_slew
+        incr lates $over_late
+        if {($over_slew || $over_late) && $index < [llength $sizes] - 1} {
+            $inst swapMaster [$db findMaster [lindex $sizes [expr {$index + 1}]]]
+            incr count
+        }
+    }
+    puts [format "eco: clock-tree buffers: mean clk register arrival %.1f ps; worst pin slew %.1f ps (%d buffers over %s); latest register %+.1f ps over the mean (%d buffers over %s); %d given the next size" \
+        $mean $worst_slew $slow $slew_limit $worst_late $lates $late_limit $count]
+    return $count
+}
+
 # ---------------------------------------------------------------- nets slow on extracted wires
 # Nets slow on their extracted wires are repaired on placement estimates
 # (flow/slow_nets.tcl), and every net then takes its extracted wires again.
@@ -146,6 +214,12 @@ if {$eco_mode eq "func"} {
             break
         }
     }
+    # Clock-tree buffers: two rounds and a third that only reports
+    foreach round {1 2 3} {
+        if {[resize_clock_leaves $clock_leaf_slew_ps $clock_leaf_late_ps $clock_leaf_sizes] == 0} {
+            break
+        }
+    }
     # Slow nets first, on extracted wires, then setup on the result
     repair_long_nets $out_dir/electrical.rpt $in_dir/$design_name.spef $eco_max_wire_length
     report_slack $out_dir/electrical_repaired.rpt
@@ -163,17 +237,25 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin $hold_margin -verbose
 report_slack $out_dir/repaired_$eco_mode.rpt
 
-# Only new and resized cells move in legalization
+# Only new and resized cells move in legalization: a cell that kept its
+# master is locked. Until this round every cell already placed was locked,
+# resized ones too, so a wider master could stay over its neighbours.
+set locked 0
 foreach inst [$block getInsts] {
-    if {[dict exists $places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $places $name] 1] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
+        incr locked
     }
 }
+puts "eco: $locked unchanged cells locked for legalization"
 detailed_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
         $inst setPlacementStatus PLACED
     }
 }
+check_placement -verbose
 
 write_db $out_dir/$design_name.repaired.odb
