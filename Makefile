@@ -104,7 +104,8 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
 # round also repairs hold in shift mode, in a session of its own between
 # the two, so that one routing serves both modes. Pins that the router finds
 # without access (DRT-1231) are collected from its log, and their nets are
-# routed again on the next of up to three attempts.
+# routed again on the next of up to five attempts (eco-8 met a new such pin
+# on each of its first two attempts, each in the router's third iteration).
 define eco_round
 	ECO_MODE=$(1) $(OPENROAD) -log $(BUILD)/$(2)/eco.log flow/eco.tcl
 	$(if $(3),ECO_MODE=$(3) $(OPENROAD) -log $(BUILD)/$(2)/eco_$(3).log flow/eco.tcl)
@@ -113,7 +114,7 @@ define eco_round
 endef
 
 define eco_routing
-	for attempt in 1 2 3; do \
+	for attempt in 1 2 3 4 5; do \
 	    ECO_MODE=$(1) $(OPENROAD) -log $(BUILD)/$(2)/eco_route.log flow/eco_route.tcl && exit 0; \
 	    grep -q DRT-1231 $(BUILD)/$(2)/eco_route.log || exit 1; \
 	    grep -o 'Pin [^ ]* does not have access point' $(BUILD)/$(2)/eco_route.log \

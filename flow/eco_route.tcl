@@ -150,9 +150,13 @@ global_route -congestion_iterations 3 -allow_congestion \
     -congestion_report_file $out_dir/congestion.rpt -verbose
 
 # ---------------------------------------------------------------- detailed route
+# The router's markers are written after every iteration, so that a routing
+# stopped before its end still shows where its violations stand (eco-8 was
+# stopped in its tenth iteration with 93 and no report).
 detailed_route \
     -droute_end_iter      $route_end_iteration \
     -output_drc           $out_dir/drc.rpt \
+    -drc_report_iter_step 1 \
     -verbose              1
 check_antennas -report_file $out_dir/antenna.rpt
 check_placement -verbose
