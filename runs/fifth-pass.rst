@@ -260,3 +260,75 @@ from 6,726 to 5,200 failing endpoints, output setup from -217.8 to -34.5 ps, sle
 4,576 to 3,061 and the worst slew from 1.549 to 0.792 ns; hold is about the same (-47.8 against
 -46.3 ps at FF), since neither database had hold repair after routing. The ECO round (section
 8) is meant to take these; its routed result has not been judged.
+
+10. Second ECO round on route-7 (eco-8)
+=======================================
+
+Two changes to the ECO round (commit 9516728) came from sign-off's reading of `final-r7`
+(section 9). Its clock-slew misses sat on register clock pins behind BUFx8 leaves (up to 98 ps
+at SS in a scratch session on `route-7`'s extracted wires), and the port registers over the
+port-skew limit sat on seven BUFx8 leaves of 20 registers each. The functional round now gives
+a clock-tree buffer the next size (BUFx4, BUFx8, BUFx12, BUFx16f) where a pin it drives is over
+68 ps at SS, or where a register it clocks is more than 38 ps past clk's mean register arrival.
+And legalization no longer locks resized cells: it had locked every cell that was placed
+before the round, so that a wider master could stay over its neighbours; it now locks only
+cells that kept their master, and `check_placement` follows it.
+
+`THREADS=12 make eco` (run `eco-8`) repaired `route-7` in 23 minutes::
+
+    eco: clock-tree buffers: mean clk register arrival 495.4 ps; worst pin slew 155.6 ps (15 buffers over 68); latest register +78.1 ps over the mean (48 buffers over 38); 37 given the next size
+    eco: clock-tree buffers: mean clk register arrival 495.3 ps; worst pin slew 157.7 ps (13 buffers over 68); latest register +74.9 ps over the mean (49 buffers over 38); 36 given the next size
+    eco: clock-tree buffers: mean clk register arrival 495.3 ps; worst pin slew 164.9 ps (11 buffers over 68); latest register +68.6 ps over the mean (49 buffers over 38); 7 given the next size
+
+The flow reads arrivals with the SDC's late derate, so its mean (495.4 ps) stands above
+sign-off's (463.2 ps). The rule took 80 clock-tree buffers one size up and the latest register
+from 78.1 to 68.6 ps past the mean, but left the count of late leaves as it was: those leaves
+are late through their parents, not their own drive. The worst pin slew that the rule reads
+rose from 155.6 to 164.9 ps, and 11 buffers stayed over 68 ps, 4 of them already BUFx16f; the
+procedure prints counts only, so which pins these are, and whether sign-off's register-pin slew
+counts them, is not known from this run.
+
+============================== =========== ============ ==========
+step                           setup (ps)  TNS (ns)     hold (ps)
+============================== =========== ============ ==========
+before (extracted, SS and FF)  -334.2      -316.0       -47.8
+slow nets (533 opened)         -326.8      -281.0       -49.1
+repair_design, repair_timing   -55.9       -3.4         -49.1
+func hold (2,571 buffers)      -55.9       -3.4         +2.0
+shift hold (111 buffers)       +764.7      0.0          +2.0
+============================== =========== ============ ==========
+
+The last row is read in `shift` mode (from -36.9 ps of hold). `repair_timing` added 232
+buffers, resized 1,484 cells (1,231 to another threshold flavour), swapped pins on 61, cloned 7
+and removed 33 buffers. Legalization moved 4,790 cells (3,588 in `eco-7`, where resized cells
+stayed locked), by 17.5 um at most, and `check_placement` passed. Changed nets are on
+placement estimates at this point.
+
+Its routing touched 10,021 nets and destroyed 6,491 wires; the incremental global route took
+a minute. The first attempt stopped in the router's third iteration with DRT-1231 on
+`u_xbar.root_block[342]_reg/SE`, the pin that stopped `eco-7b`'s first attempt; the second on
+another scan pin, `g_lane[0].u_lane.in_word[55]_reg/SI`. The third attempt, with both nets
+routed again, went::
+
+    violations after iterations 0 to 8: 60749 4018 2401 184 117 105 97 93 93
+    [INFO DRT-0267] cpu time = 00:23:03, elapsed time = 00:23:01, memory = 31785.93 (MB), peak = 34617.97 (MB)
+    [INFO DRT-0267] cpu time = 00:22:04, elapsed time = 00:22:02, memory = 31785.93 (MB), peak = 34617.97 (MB)
+
+    Viol/Layer          M3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      1      0      6      0      0      0
+    EOL                  0      2      0      1      0      3      0      0
+    Metal Spacing        1      1      0      1      0      5      0      0
+    Short                0      5      0      6      0     29      1      1
+    eolKeepOut           0     12      0      6      0     12      0      0
+
+The two `DRT-0267` lines are its seventh and eighth iterations ("guides tiles"): each ran 23
+and 22 minutes on one thread (CPU time equal to elapsed) and left 93 violations as they were,
+where `eco-7b`'s took about 2.5 minutes. Which tile held them is not known: the router wrote no
+marker file before its end. The round was stopped in its ninth iteration, at 2 h 36 min of
+routing, because the iterations left (to the twentieth) at that pace would not have ended with
+time for fill, GDS and a sign-off run in the session. The ECO round's routing has therefore
+still not ended in any pass. What differs from `eco-7b` is the 80 resized clock-tree buffers
+(clock nets carry the tree's non-default double spacing), the resized cells now moved in
+legalization (4,790 cells moved against 3,588), and 437 fewer touched nets; which of them slows those iterations has not been
+found. Since commit 01b57f0 the routing session writes the router's markers after every
+iteration, and the make rule allows five attempts for pins without access.
