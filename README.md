@@ -50,9 +50,9 @@ signed off.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 27 ps uncertainty | 0.909 ns, setup met | fifth pass, current flow, `route-7`'s final database with no repair after routing (sign-off `slack`, run `signoff-route-7-timing`): `func` SS WNS -334.2 ps, 5,200 of 57,543 endpoints (TNS -280.4 ns), TT -134.6 ps, FF -36.9 ps, output setup -34.5 ps at `md_wd_valid`; the ECO round's repair on its extracted wires reached -65.4 ps (TNS -5.6 ns) with changed nets on placement estimates (`eco-7`), its routing not yet ended; fourth pass's unrepaired route (`route-5u`), whole sign-off run: `func` SS WNS -601.4 ps, 6,726 of 57,543 endpoints (TNS -673.3 ns), TT -376.7 ps, FF -243.6 ps, output setup -217.8 ps at `md_wd_valid` (sign-off `slack`); fifth pass -82.1 ps after the tree (`cts-11`), -423.8 ps at global route and -269.4 ps after setup repair, slow nets and the incremental route (`groute-10`), not routed; second pass, sign-off's `func` SS timing on the routed block: WNS -573.6 ps with 7,659 of 57,787 endpoints failing (TNS -561.4 ns), -358.3 ps at TT and -246.5 ps at FF (sign-off `slack`), against -48.3 ps placed, -85.5 ps after the tree and -412.1 ps at global route; a repair-only ECO probe on its extracted wires reached -53.8 ps (TNS -10.9 ns) before routing its changes (`eco-2-probe`); fourth pass -141.2 ps after the tree (`cts-10`), -639.0 ps at global route and -260.6 ps after setup repair, slow nets and the incremental route (`groute-9`), not routed; third pass -83.9 ps after the tree (`cts-9`), -480.0 ps at global route and -258.5 ps after setup repair on global-route parasitics and the incremental route (`groute-8`), -317.3 ps routed and extracted (`route-4`, TNS -827.9 ns), -48.8 ps after the ECO round's repair sessions with changed nets estimated (`eco-3`, routing not ended); the ECO round's repair sessions took the second pass's routed database to -31.8 ps with changed nets estimated (`eco-trial-8`, not routed); first pass -516.2 ps at SS, -268.7 ps at TT, -135.6 ps at FF | missed |
+| core clock at SS, 5% OCV, 27 ps uncertainty | 0.909 ns, setup met | fifth pass, current flow, `route-7`'s final database with no repair after routing (sign-off `slack`, run `signoff-route-7-timing`): `func` SS WNS -334.2 ps, 5,200 of 57,543 endpoints (TNS -280.4 ns), TT -134.6 ps, FF -36.9 ps, output setup -34.5 ps at `md_wd_valid`; the ECO round's repair on its extracted wires reached -65.4 ps (TNS -5.6 ns) with changed nets on placement estimates (`eco-7`) and -55.9 ps (TNS -3.4 ns) with clock-tree buffers sized up (`eco-8`, commit 9516728), its routing not yet ended in either; fourth pass's unrepaired route (`route-5u`), whole sign-off run: `func` SS WNS -601.4 ps, 6,726 of 57,543 endpoints (TNS -673.3 ns), TT -376.7 ps, FF -243.6 ps, output setup -217.8 ps at `md_wd_valid` (sign-off `slack`); fifth pass -82.1 ps after the tree (`cts-11`), -423.8 ps at global route and -269.4 ps after setup repair, slow nets and the incremental route (`groute-10`), not routed; second pass, sign-off's `func` SS timing on the routed block: WNS -573.6 ps with 7,659 of 57,787 endpoints failing (TNS -561.4 ns), -358.3 ps at TT and -246.5 ps at FF (sign-off `slack`), against -48.3 ps placed, -85.5 ps after the tree and -412.1 ps at global route; a repair-only ECO probe on its extracted wires reached -53.8 ps (TNS -10.9 ns) before routing its changes (`eco-2-probe`); fourth pass -141.2 ps after the tree (`cts-10`), -639.0 ps at global route and -260.6 ps after setup repair, slow nets and the incremental route (`groute-9`), not routed; third pass -83.9 ps after the tree (`cts-9`), -480.0 ps at global route and -258.5 ps after setup repair on global-route parasitics and the incremental route (`groute-8`), -317.3 ps routed and extracted (`route-4`, TNS -827.9 ns), -48.8 ps after the ECO round's repair sessions with changed nets estimated (`eco-3`, routing not ended); the ECO round's repair sessions took the second pass's routed database to -31.8 ps with changed nets estimated (`eco-trial-8`, not routed); first pass -516.2 ps at SS, -268.7 ps at TT, -135.6 ps at FF | missed |
 | fabric clock | 2.0 ns | worst `hclk` setup slack +301.6 ps at SS on the second pass's routed block, +289.1 ps on the first (sign-off's `func` SS reports) | met, not signed off |
-| hold at FF | met | fifth pass, `route-7`'s final database (sign-off `slack`, `signoff-route-7-timing`): `func` FF -47.8 ps, 1,680 endpoints (-12.8 ns), `shift` FF -47.8 ps, 1,733 endpoints; the ECO round's hold repair reached +2.0 ps in both modes before routing (`eco-7`); fourth pass's unrepaired route (`route-5u`, sign-off `slack`): `func` FF -46.3 ps, 2,460 endpoints (-23.5 ns), `shift` FF -49.6 ps, 2,576 endpoints; third pass, ECO round's repair sessions with changed nets estimated (`eco-3`): `func` -75.9 ps left at one bank register (RSZ-0064), `shift` +2.0 ps; second pass: `func` FF -71.5 ps, 1,729 endpoints (-28.9 ns); `shift` FF -203.0 ps, 1,932 endpoints (-54.9 ns), from `hclk` to `clk` flops; first pass `func` FF -65.9 ps and `shift` FF -270.8 ps | missed |
+| hold at FF | met | fifth pass, `route-7`'s final database (sign-off `slack`, `signoff-route-7-timing`): `func` FF -47.8 ps, 1,680 endpoints (-12.8 ns), `shift` FF -47.8 ps, 1,733 endpoints; the ECO round's hold repair reached +2.0 ps in both modes before routing (`eco-7`, `eco-8`); fourth pass's unrepaired route (`route-5u`, sign-off `slack`): `func` FF -46.3 ps, 2,460 endpoints (-23.5 ns), `shift` FF -49.6 ps, 2,576 endpoints; third pass, ECO round's repair sessions with changed nets estimated (`eco-3`): `func` -75.9 ps left at one bank register (RSZ-0064), `shift` +2.0 ps; second pass: `func` FF -71.5 ps, 1,729 endpoints (-28.9 ns); `shift` FF -203.0 ps, 1,932 endpoints (-54.9 ns), from `hclk` to `clk` flops; first pass `func` FF -65.9 ps and `shift` FF -270.8 ps | missed |
 | throughput, `HASH_LANES` = 2 | at most 8 cycles a line per lane (one line every 4 cycles, 17.6 GB/s) | 2040 x 2 / 511 = 7.98 (`test=workload`) | met on RTL |
 | counter-cache lookup | exactly 6 cycles at every bank and the root store | 6 at minimum and maximum (`test=latency`) | met on RTL |
 | size | about 50,000 cells; sign-off bar 150,000 cells | 141,381 cells, 27,062 flops, 14 macros (`synth-8`, sign-off `size` PASS on the second pass); 140,653 cells from the current RTL (`synth-9`); 165,059 placed cells (`place-6`), 165,391 (`place-7`) | bar met; planned size missed |
@@ -132,7 +132,12 @@ ns); its `routing` check was stopped for memory and has not judged it. The ECO r
 `route-7` (`eco-7`) repaired setup to -65.4 ps and hold to +2.0 ps on estimates for its changed
 nets; its first routing stopped with DRT-0206 on 29 nets whose pins had changed under kept
 wires (fixed in commit 3a601cc), and its second routing (`eco-7b`) had not converged when the
-session's time ran out (see `runs/fifth-pass.rst`, section 8). `make signoff` has not run from a clean checkout: its stages take about ten
+session's time ran out (see `runs/fifth-pass.rst`, section 8). A second ECO round (`eco-8`, commit
+9516728) also sizes up clock-tree buffers with slow or late sinks and frees resized cells in
+legalization; it repaired setup to -55.9 ps on estimates, and its routing, after two attempts
+stopped by pins without access (DRT-1231), stood at 93 violations after nine iterations, the
+last two of which took 23 and 22 minutes on one thread, and was stopped for the session's time
+without a database (section 10). `make signoff` has not run from a clean checkout: its stages take about ten
 hours in all here (detailed routing about 2.5 hours and a whole sign-off run about 5.5 hours),
 and it has not been run end to end. The block is not signed off.
 
@@ -256,6 +261,19 @@ Known weaknesses, found by tests, probes or reading, and not yet mended:
   sits on the register tree (525.5 ps), the output registers behind a clock gate on the upper
   tree (402.0 ps), where the tree's estimates put both near 453 ps. It has not been measured
   on extracted wires.
+- The ECO round's routing has not ended in any pass. In `eco-7b` and `eco-8` it left 45 and
+  93 violations when stopped, most of them shorts on M6; `eco-8`'s first two attempts each
+  stopped on a new scan pin without an access point (DRT-1231), on nets the round had not
+  touched, and its seventh and eighth iterations ran 23 and 22 minutes on one thread without
+  removing a violation. Where those violations and that tile lie is not known, since the
+  router had written no marker file when it was stopped; the routing session writes them after
+  every iteration since commit 01b57f0.
+- Until commit 9516728 the ECO round's legalization locked every cell placed before the round,
+  resized ones too, so that a wider master could stay over its neighbours; `eco-7`'s repaired
+  database (1,612 resized cells) was never put through `check_placement`. `eco-8`'s passed it.
+- The ECO round's clock-tree rule took the latest register from 78.1 to 68.6 ps past clk's
+  mean arrival but left 49 leaves over its 38 ps limit (`eco-8`): those leaves are late through
+  their parents in the tree, which a leaf's own size does not mend.
 - Every stage's content stamp includes `flow/setup.tcl`, so a change to any stage's setting
   reruns synthesis and every later stage. After such changes in the first pass the stamps of
   the unaffected stages were rewritten by hand, which the stamps cannot tell from a rerun. The
@@ -264,7 +282,8 @@ Known weaknesses, found by tests, probes or reading, and not yet mended:
 CI (`.ci/run`, which calls `make ci`) passed in 34 minutes in a clean clone of commit 267d4bc
 with an empty HOME, most of it synthesis, placement and the mutants, against the 20 minutes
 aimed at. That clone had no copy of the locked limits beside it, so its `lock` check read N/A.
-On the landing of commit 2f51820 it passed in 1,925 s (32 minutes).
+On the landing of commit 2f51820 it passed in 1,925 s (32 minutes), and on that of commit
+a871b2e in 1,690 s (28 minutes).
 
 ## Tools
 
@@ -284,7 +303,7 @@ the protocol models.
 | `make cts` | clock gate splitting, clock trees, macro clock drivers, clock gates moved to tree nets nearer the register arrival, `hclk` chain, setup and hold repair |
 | `make groute` | global routing with the track budgets, setup repair on global-route parasitics, the nets slow on their global routes repaired on placement estimates, and an incremental route |
 | `make route` | detailed routing and extraction |
-| `make eco` | the first ECO round: `hclk` chain, nets slow on their routed wires, setup and hold repair in `func` on extracted wires, hold repair in `shift` in a session of its own, then one routing of the changed nets |
+| `make eco` | the first ECO round: `hclk` chain, clock gates and clock-tree buffers sized up where their sinks are slow or late, nets slow on their routed wires, setup and hold repair in `func` on extracted wires, hold repair in `shift` in a session of its own, then one routing of the changed nets |
 | `make eco_resume` | the first ECO round's routing alone, on its kept repaired database, for a round whose routing was stopped |
 | `make eco_shift` | a second ECO round in `shift`, from the first round's routed database: slow nets and hold in shift mode |
 | `make final` | fill, netlist, DEF and GDS, from the first ECO round's database, or with `FINAL_FROM=route` (or `eco_shift`) from that stage's |
