@@ -332,3 +332,19 @@ still not ended in any pass. What differs from `eco-7b` is the 80 resized clock-
 legalization (4,790 cells moved against 3,588), and 437 fewer touched nets; which of them slows those iterations has not been
 found. Since commit 01b57f0 the routing session writes the router's markers after every
 iteration, and the make rule allows five attempts for pins without access.
+
+To find where those violations lie, the routing part alone was run again on `eco-8`'s kept
+repaired database with the flow of commit 01b57f0 (`make eco_resume`, run `eco-8b`), with the
+two scan pins of `eco-8` already in its list of pins without access. It routed without
+DRT-1231 and repeated `eco-8`'s third attempt exactly (10,023 nets; violations 60749 4018 2401
+184 117 105 97 93 after iterations 0 to 7; the seventh took 18 min 36 s on one thread), and it
+was stopped in its eighth iteration. The markers after the seventh iteration
+(`fifth/eco-8b-markers.txt`) put 92 of the 93 in one box of about 3 x 10 um, x = 210.3 to
+212.7 um and y = 175.5 to 184.8 um: the east pin edge of the root store's high macro
+(x = 212.53 um), where `route-4`, `route-5u` and `route-6` left theirs, and where `route-7`'s
+whole routing ended clean. The one other is a metal spacing to VDD on M3 at (258.66, 123.37)
+um. The markers name 64 nets, among them the macro's `u_xbar.u_root.data_high_out` outputs and 7
+nets that the round's buffers created. So the round's changes at that macro edge, on nets whose
+old wires around them stay fixed, are what the incremental routing cannot clear, and the
+slow iterations are most likely that tile's worker; which changed cells those are has not been
+listed.

@@ -77,3 +77,5 @@ signoff-route-7-routing,signoff run --only routing -j 4 on final-r7; stopped aft
 eco-7,make eco on route-7: repair sessions as eco-7-repair; routing stopped after the router's fourth iteration with DRT-0206 (29 nets with one pin unreached; 258 violations); flow fixed in commit 3a601cc,eco,,,,,,
 eco-7b,make eco_resume on eco-7's repaired database with cell places written by the rule of commit 3a601cc; first attempt DRT-1231 in the third iteration (u_xbar.root_block[342]_reg/SE); second attempt 10458 nets touched; violations 58650 4286 2381 182 120 105 93 92 92 68 68 45 45 after thirteen iterations; stopped for the end of the session without a database,eco,,,,,45,
 eco-8,route-7 database; THREADS=12 make eco (flow of commit 9516728: clock-tree buffers sized up where a driven pin is over 68 ps or a register over 38 ps past clk's mean at SS; resized cells free in legalization); 80 clock-tree buffers one size up (latest register 78.1 to 68.6 ps past the mean); 533 slow nets opened; repair_timing 232 buffers and 1484 resized; -334.2 to -55.9 ps (TNS -3.4 ns) with changed nets on placement estimates; 2571 hold buffers (func FF -49.1 to +2.0 ps) and 111 in shift (-36.9 to +2.0 ps); 4790 cells legalized (17.5 um at most); repair sessions 23 minutes; routing 10021 nets: attempts 1 and 2 DRT-1231 (u_xbar.root_block[342]_reg/SE; g_lane[0].u_lane.in_word[55]_reg/SI); attempt 3 violations 60749 4018 2401 184 117 105 97 93 93 after nine iterations (seventh and eighth 23 and 22 minutes on one thread); stopped in the tenth iteration without a database,eco,-55.9,-3389.2,2.0,,93,
+signoff-route-7-routing-2,signoff run --only routing -j 8 on final-r7 from a scratch checkout of commit b353997; stopped after about 4 minutes in its first tile to leave memory for the ECO routing probe eco-8b (the fourth pass's whole run took 11055 s for this check),signoff,,,,,,
+eco-8b,make eco_resume on eco-8's repaired database (flow of commit 01b57f0: router markers after every iteration; eco-8's two pins without access listed); no DRT-1231; 10023 nets; violations 60749 4018 2401 184 117 105 97 93 after iterations 0 to 7 (seventh 18 min 36 s on one thread); 92 of the 93 markers between x = 210.3 and 212.7 um and y = 175.5 and 184.8 um at the root store's high macro's east pin edge; stopped in the eighth iteration without a database,eco,,,,,93,

@@ -265,9 +265,11 @@ Known weaknesses, found by tests, probes or reading, and not yet mended:
   93 violations when stopped, most of them shorts on M6; `eco-8`'s first two attempts each
   stopped on a new scan pin without an access point (DRT-1231), on nets the round had not
   touched, and its seventh and eighth iterations ran 23 and 22 minutes on one thread without
-  removing a violation. Where those violations and that tile lie is not known, since the
-  router had written no marker file when it was stopped; the routing session writes them after
-  every iteration since commit 01b57f0.
+  removing a violation. The routing session writes the router's markers after every
+  iteration since commit 01b57f0, and the probe `eco-8b` (the same routing again) put 92 of its
+  93 markers at the east pin edge of the root store's high macro, the place where every
+  detailed route before `route-7` ended with violations and where `route-7`'s whole routing
+  ended clean.
 - Until commit 9516728 the ECO round's legalization locked every cell placed before the round,
   resized ones too, so that a wider master could stay over its neighbours; `eco-7`'s repaired
   database (1,612 resized cells) was never put through `check_placement`. `eco-8`'s passed it.
