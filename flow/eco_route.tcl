@@ -93,6 +93,41 @@ if {[file exists $access_file]} {
     close $handle
 }
 
+# A box (ECO_REROUTE_BOX = "x1 y1 x2 y2" in um; empty by default) whose
+# pins' nets all lose their wires: cell pins and macro pins that overlap it.
+# The changed nets alone left 92 of 93 markers at the root store's high
+# macro's east pin edge, among kept wires there (eco-8b), where the whole
+# routing of route-7 ended clean.
+set reroute_box [env_or ECO_REROUTE_BOX ""]
+if {[llength $reroute_box] == 4} {
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [lmap value $reroute_box {expr {round($value * $dbu)}}] bx1 by1 bx2 by2
+    set box_nets 0
+    foreach inst [$block getInsts] {
+        set ibox [$inst getBBox]
+        if {[$ibox xMax] < $bx1 || [$ibox xMin] > $bx2 || [$ibox yMax] < $by1 || [$ibox yMin] > $by2} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} {
+                continue
+            }
+            if {[[$inst getMaster] isBlock]} {
+                set pbox [$iterm getBBox]
+                if {[$pbox xMax] < $bx1 || [$pbox xMin] > $bx2 || [$pbox yMax] < $by1 || [$pbox yMin] > $by2} {
+                    continue
+                }
+            }
+            dict set touched [$net getName] $net
+            incr box_nets
+        }
+    }
+    puts "eco: $box_nets nets with a pin in the box $reroute_box added"
+} elseif {[llength $reroute_box] != 0} {
+    error "ECO_REROUTE_BOX must hold four numbers, not '$reroute_box'"
+}
+
 # The nets that the input database's router report names in a violation
 # (route-6: two M6 shorts at the root store's high macro's pin edge) lose
 # their wires too, so that the router draws them again beside the changes.
