@@ -348,3 +348,21 @@ nets that the round's buffers created. So the round's changes at that macro edge
 old wires around them stay fixed, are what the incremental routing cannot clear, and the
 slow iterations are most likely that tile's worker; which changed cells those are has not been
 listed.
+
+A second probe (`eco-8c`, `ECO_REROUTE_BOX="205 170 216 190" make eco_resume`, flow of commit
+6f6c4e1) also routed again every net with a pin in a box around that macro edge (459 more
+nets, 10,482 in all, 6,952 wires destroyed). It ran all twenty iterations (violations 61904
+4500 2635 256 146 127 126 126 122 85 47 47 19 19 17 17 17 17 17 10 10, about 1 h 15 min) and
+wrote a database with 10 violations left, all at the same edge (x = 211.6 to 212.5 um,
+y = 177.5 to 183.2 um: shorts and metal spacings, 8 on M6 and 2 on M4), and no antenna
+violation. On its extracted wires the stage report reads::
+
+    worst slack max -179.9
+    tns max -48402.1
+    worst slack min -21.0
+
+that is setup -179.9 ps at SS (TNS -48.4 ns) against -334.2 ps before the round and -55.9 ps on
+placement estimates, and hold -21.0 ps. The routed changes cost 124 ps against their
+estimates; the paths that lost it have not been read. No fill, GDS or sign-off has run on this
+database, and its stamp does not match the ECO stage's inputs (the probe ran the routing
+alone), so `make eco` repeats the round.

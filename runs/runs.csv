@@ -79,3 +79,5 @@ eco-7b,make eco_resume on eco-7's repaired database with cell places written by 
 eco-8,route-7 database; THREADS=12 make eco (flow of commit 9516728: clock-tree buffers sized up where a driven pin is over 68 ps or a register over 38 ps past clk's mean at SS; resized cells free in legalization); 80 clock-tree buffers one size up (latest register 78.1 to 68.6 ps past the mean); 533 slow nets opened; repair_timing 232 buffers and 1484 resized; -334.2 to -55.9 ps (TNS -3.4 ns) with changed nets on placement estimates; 2571 hold buffers (func FF -49.1 to +2.0 ps) and 111 in shift (-36.9 to +2.0 ps); 4790 cells legalized (17.5 um at most); repair sessions 23 minutes; routing 10021 nets: attempts 1 and 2 DRT-1231 (u_xbar.root_block[342]_reg/SE; g_lane[0].u_lane.in_word[55]_reg/SI); attempt 3 violations 60749 4018 2401 184 117 105 97 93 93 after nine iterations (seventh and eighth 23 and 22 minutes on one thread); stopped in the tenth iteration without a database,eco,-55.9,-3389.2,2.0,,93,
 signoff-route-7-routing-2,signoff run --only routing -j 8 on final-r7 from a scratch checkout of commit b353997; stopped after about 4 minutes in its first tile to leave memory for the ECO routing probe eco-8b (the fourth pass's whole run took 11055 s for this check),signoff,,,,,,
 eco-8b,make eco_resume on eco-8's repaired database (flow of commit 01b57f0: router markers after every iteration; eco-8's two pins without access listed); no DRT-1231; 10023 nets; violations 60749 4018 2401 184 117 105 97 93 after iterations 0 to 7 (seventh 18 min 36 s on one thread); 92 of the 93 markers between x = 210.3 and 212.7 um and y = 175.5 and 184.8 um at the root store's high macro's east pin edge; stopped in the eighth iteration without a database,eco,,,,,93,
+eco-8c,make eco_resume on eco-8's repaired database with ECO_REROUTE_BOX="205 170 216 190" (flow of commit 6f6c4e1): 459 more nets with a pin at the root store's high macro's east edge; 10482 nets; violations 61904 4500 2635 256 146 127 126 126 122 85 47 47 19 19 17 17 17 17 17 10 10 after twenty iterations; 10 left at that edge (8 on M6; 2 on M4); 0 antenna violations; extracted: setup -179.9 ps (TNS -48.4 ns) and hold -21.0 ps; no fill or sign-off,eco,-179.9,-48402.1,-21.0,,10,
+checks-final-r7-2,project's own checks on final-r7 from a scratch checkout of commit b353997: scan shift simulation SCAN PASS (16 chains of 1689 to 1690 flops flushed; 225 key flops clear after test_mode; 8 gated outputs held on 3444 shift edges); clock report CLOCKS PASS in func and shift at SS and FF,checks,,,,,,

@@ -137,7 +137,11 @@ session's time ran out (see `runs/fifth-pass.rst`, section 8). A second ECO roun
 legalization; it repaired setup to -55.9 ps on estimates, and its routing, after two attempts
 stopped by pins without access (DRT-1231), stood at 93 violations after nine iterations, the
 last two of which took 23 and 22 minutes on one thread, and was stopped for the session's time
-without a database (section 10). `make signoff` has not run from a clean checkout: its stages take about ten
+without a database (section 10). A probe that also routes again every net with a pin at the
+root store's high macro's east edge (`eco-8c`, commit 6f6c4e1) ended its twenty iterations
+with 10 router violations, all at that edge, and reads -179.9 ps (TNS -48.4 ns) and hold
+-21.0 ps on its extracted wires; no fill or sign-off has run on it. On `final-r7` the
+project's scan shift simulation and clock report pass. `make signoff` has not run from a clean checkout: its stages take about ten
 hours in all here (detailed routing about 2.5 hours and a whole sign-off run about 5.5 hours),
 and it has not been run end to end. The block is not signed off.
 
