@@ -23,7 +23,7 @@ RTL         := $(sort $(wildcard rtl/*.v))
 SDC         := sdc/$(DESIGN)_func.sdc sdc/$(DESIGN)_shift.sdc
 KIT_LIBS    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-.PHONY: all synth floorplan place cts groute route eco eco_resume eco_shift final views signoff model bench ci clean libs check-placed
+.PHONY: all synth floorplan place cts groute route eco eco_shift final views signoff model bench ci clean libs check-placed
 .DELETE_ON_ERROR:
 
 all: final
@@ -37,7 +37,8 @@ place_inputs     := $(BUILD)/floorplan/$(DESIGN).odb flow/setup.tcl flow/scan.tc
 cts_inputs       := $(BUILD)/place/$(DESIGN).odb flow/setup.tcl flow/clock.tcl flow/cts.tcl $(SDC)
 groute_inputs    := $(BUILD)/cts/$(DESIGN).odb flow/setup.tcl flow/slow_nets.tcl flow/global_route.tcl $(SDC)
 route_inputs     := $(BUILD)/groute/$(DESIGN).odb flow/setup.tcl flow/route.tcl $(SDC)
-eco_inputs       := $(BUILD)/route/$(DESIGN).odb flow/setup.tcl flow/clock.tcl flow/slow_nets.tcl flow/eco_places.tcl flow/eco.tcl flow/eco_route.tcl $(SDC)
+eco_repair_inputs := $(BUILD)/route/$(DESIGN).odb flow/setup.tcl flow/clock.tcl flow/slow_nets.tcl flow/eco_places.tcl flow/eco.tcl $(SDC)
+eco_inputs       := $(BUILD)/eco/$(DESIGN).repaired.odb $(BUILD)/eco/places.txt $(BUILD)/route/drc.rpt flow/setup.tcl flow/eco_places.tcl flow/eco_route.tcl $(SDC)
 eco_shift_inputs := $(BUILD)/eco/$(DESIGN).odb flow/setup.tcl flow/clock.tcl flow/slow_nets.tcl flow/eco_places.tcl flow/eco.tcl flow/eco_route.tcl $(SDC)
 final_inputs     := $(BUILD)/$(FINAL_FROM)/$(DESIGN).odb flow/setup.tcl flow/finish.tcl $(SDC)
 
@@ -46,12 +47,20 @@ $(BUILD)/%/inputs.sha256: FORCE
 	@{ echo "HASH_LANES $(HASH_LANES)"; sha256sum $($*_inputs); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# The first ECO round's repair has a stamp of its own, so that a change to
+# its routing alone reuses the repaired database.
+$(BUILD)/%/repair.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ echo "HASH_LANES $(HASH_LANES)"; sha256sum $($*_repair_inputs); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 $(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/$(DESIGN).v
 $(BUILD)/place/inputs.sha256:     $(BUILD)/floorplan/$(DESIGN).odb
 $(BUILD)/cts/inputs.sha256:       $(BUILD)/place/$(DESIGN).odb
 $(BUILD)/groute/inputs.sha256:    $(BUILD)/cts/$(DESIGN).odb
 $(BUILD)/route/inputs.sha256:     $(BUILD)/groute/$(DESIGN).odb
-$(BUILD)/eco/inputs.sha256:       $(BUILD)/route/$(DESIGN).odb
+$(BUILD)/eco/repair.sha256:       $(BUILD)/route/$(DESIGN).odb
+$(BUILD)/eco/inputs.sha256:       $(BUILD)/eco/$(DESIGN).repaired.odb
 $(BUILD)/eco_shift/inputs.sha256: $(BUILD)/eco/$(DESIGN).odb
 $(BUILD)/final/inputs.sha256:     $(BUILD)/$(FINAL_FROM)/$(DESIGN).odb
 
@@ -106,14 +115,13 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
 # without access (DRT-1231) are collected from its log, and their nets are
 # routed again on the next of up to five attempts (eco-8 met a new such pin
 # on each of its first two attempts, each in the router's third iteration).
-define eco_round
+define eco_repair
 	ECO_MODE=$(1) $(OPENROAD) -log $(BUILD)/$(2)/eco.log flow/eco.tcl
 	$(if $(3),ECO_MODE=$(3) $(OPENROAD) -log $(BUILD)/$(2)/eco_$(3).log flow/eco.tcl)
-	rm -f $(BUILD)/$(2)/access_pins.txt
-	$(call eco_routing,$(1),$(2))
 endef
 
 define eco_routing
+	rm -f $(BUILD)/$(2)/access_pins.txt
 	for attempt in 1 2 3 4 5; do \
 	    ECO_MODE=$(1) $(OPENROAD) -log $(BUILD)/$(2)/eco_route.log flow/eco_route.tcl && exit 0; \
 	    grep -q DRT-1231 $(BUILD)/$(2)/eco_route.log || exit 1; \
@@ -122,17 +130,15 @@ define eco_routing
 	done; exit 1
 endef
 
+$(BUILD)/eco/$(DESIGN).repaired.odb $(BUILD)/eco/places.txt &: $(BUILD)/eco/repair.sha256
+	$(call eco_repair,func,eco,shift_hold)
+
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256
-	$(call eco_round,func,eco,shift_hold)
+	$(call eco_routing,func,eco)
 
 $(BUILD)/eco_shift/$(DESIGN).odb: $(BUILD)/eco_shift/inputs.sha256
-	$(call eco_round,shift,eco_shift)
-
-# The routing part of the first round alone, on its kept repaired database,
-# for a round whose routing was stopped
-eco_resume:
-	test -f $(BUILD)/eco/$(DESIGN).repaired.odb
-	$(call eco_routing,func,eco)
+	$(call eco_repair,shift,eco_shift)
+	$(call eco_routing,shift,eco_shift)
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha256
 	$(OPENROAD) -log $(BUILD)/final/final.log flow/finish.tcl

@@ -162,6 +162,32 @@ while {[gets $handle line] >= 0} {
 close $handle
 puts "eco: $violation_nets nets named in $violation_file added"
 
+# ---------------------------------------------------------------- whole reroute
+# With ECO_REROUTE_ALL = 1 (the default) every signal net loses its wires and
+# the whole block is routed again from a new global route, as in the route
+# stage. With the changed nets alone (run eco-8c: 10,482 nets, with a box
+# of 459 more), the global route of those nets among the kept wires left
+# 1,534 overflow, the detailed route ended with 10 violations at the root
+# store's high macro's pin edge after twenty iterations, and setup fell by
+# 124 ps from placement estimates to extracted wires (the worst path's last
+# net alone 136.9 ps of wire delay). The route stage's whole routing of
+# nearly the same placement ended clean (route-7). ECO_REROUTE_ALL = 0
+# keeps the wires of the nets that the round left alone.
+set reroute_all [env_or ECO_REROUTE_ALL 1]
+if {$reroute_all eq "1"} {
+    puts "eco: [dict size $touched] nets changed by the round; every signal net is routed again"
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+    set congestion_iterations 12
+} elseif {$reroute_all eq "0"} {
+    set congestion_iterations 3
+} else {
+    error "ECO_REROUTE_ALL must be 0 or 1, not '$reroute_all'"
+}
+
 set destroyed 0
 dict for {name net} $touched {
     set wire [$net getWire]
@@ -174,14 +200,13 @@ puts "eco: [dict size $touched] nets touched, $destroyed wires destroyed"
 global_connect
 
 # ---------------------------------------------------------------- global route
-# A whole global route gives the guides. The router keeps every net that
-# still has its wires, so only the touched nets are routed again. The
-# incremental global route, with the maze router's default iterations, had
-# not ended after 45 minutes on 13,792 touched nets in the first round.
-# Only the touched nets' guides are used, so three extra iterations serve,
-# against twelve in the global route stage, where each took 3.5 to 4
-# minutes (run groute-8).
-global_route -congestion_iterations 3 -allow_congestion \
+# A global route gives the guides of the nets without wires; the router
+# keeps every net that still has its wires. The incremental global route,
+# with the maze router's default iterations, had not ended after 45 minutes
+# on 13,792 touched nets in the first round. For the changed nets alone
+# three extra iterations serve; the whole reroute takes the global route
+# stage's twelve (each took 3.5 to 4 minutes in run groute-8).
+global_route -congestion_iterations $congestion_iterations -allow_congestion \
     -congestion_report_file $out_dir/congestion.rpt -verbose
 
 # ---------------------------------------------------------------- detailed route

@@ -310,7 +310,7 @@ the protocol models.
 | `make groute` | global routing with the track budgets, setup repair on global-route parasitics, the nets slow on their global routes repaired on placement estimates, and an incremental route |
 | `make route` | detailed routing and extraction |
 | `make eco` | the first ECO round: `hclk` chain, clock gates and clock-tree buffers sized up where their sinks are slow or late, nets slow on their routed wires, setup and hold repair in `func` on extracted wires, hold repair in `shift` in a session of its own, then one routing of the changed nets |
-| `make eco_resume` | the first ECO round's routing alone, on its kept repaired database, for a round whose routing was stopped |
+| `make eco` after a change to the ECO routing alone | the first ECO round's routing, on its kept repaired database (the repair has a content stamp of its own) |
 | `make eco_shift` | a second ECO round in `shift`, from the first round's routed database: slow nets and hold in shift mode |
 | `make final` | fill, netlist, DEF and GDS, from the first ECO round's database, or with `FINAL_FROM=route` (or `eco_shift`) from that stage's |
 | `make signoff` | every stage to GDS, the hand-off views and the whole sign-off |
