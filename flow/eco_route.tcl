@@ -1,17 +1,22 @@
 # ----------------------------------------------------------------------------
-# eco_route.tcl    routing of the nets that an ECO round changed
+# eco_route.tcl    routing of an ECO round: the whole block, or the nets it changed
 # ----------------------------------------------------------------------------
 
 source flow/setup.tcl
 source flow/eco_places.tcl
 
+# The first round (func) routes into eco, the shift round into eco_shift and
+# the last round (last: the last violations, from the first round's routed
+# database) into eco_last.
 set eco_mode [env_or ECO_MODE func]
 if {$eco_mode eq "func"} {
     set out_dir [stage_dir eco]
 } elseif {$eco_mode eq "shift"} {
     set out_dir [stage_dir eco_shift]
+} elseif {$eco_mode eq "last"} {
+    set out_dir [stage_dir eco_last]
 } else {
-    error "ECO_MODE must be func or shift, not $eco_mode"
+    error "ECO_MODE must be func, shift or last, not $eco_mode"
 }
 set_thread_count $thread_count
 
@@ -163,7 +168,7 @@ close $handle
 puts "eco: $violation_nets nets named in $violation_file added"
 
 # ---------------------------------------------------------------- whole reroute
-# With ECO_REROUTE_ALL = 1 (the default) every signal net loses its wires and
+# With ECO_REROUTE_ALL = 1 (the first round's default) every signal net loses its wires and
 # the whole block is routed again from a new global route, as in the route
 # stage. With the changed nets alone (run eco-8c: 10,482 nets, with a box
 # of 459 more), the global route of those nets among the kept wires left
@@ -171,9 +176,10 @@ puts "eco: $violation_nets nets named in $violation_file added"
 # store's high macro's pin edge after twenty iterations, and setup fell by
 # 124 ps from placement estimates to extracted wires (the worst path's last
 # net alone 136.9 ps of wire delay). The route stage's whole routing of
-# nearly the same placement ended clean (route-7). ECO_REROUTE_ALL = 0
-# keeps the wires of the nets that the round left alone.
-set reroute_all [env_or ECO_REROUTE_ALL 1]
+# nearly the same placement ended clean (route-7). ECO_REROUTE_ALL = 0 (the
+# later rounds' default, whose changes are few) keeps the wires of the nets
+# that the round left alone.
+set reroute_all [env_or ECO_REROUTE_ALL [expr {$eco_mode eq "func" ? 1 : 0}]]
 if {$reroute_all eq "1"} {
     puts "eco: [dict size $touched] nets changed by the round; every signal net is routed again"
     foreach net [$block getNets] {
