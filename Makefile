@@ -9,8 +9,8 @@ FLOW_HOME   ?= /opt/orfs/flow
 LIB_DIR     ?= build/lib
 
 # The final stage takes the first ECO round's database, or with
-# FINAL_FROM=route the routed one, or with FINAL_FROM=eco_shift the second
-# round's.
+# FINAL_FROM=route the routed one, with FINAL_FROM=eco_shift the shift
+# round's, or with FINAL_FROM=eco_last the last round's.
 FINAL_FROM  ?= eco
 export BUILD HASH_LANES FLOW_HOME LIB_DIR FINAL_FROM
 
@@ -23,7 +23,7 @@ RTL         := $(sort $(wildcard rtl/*.v))
 SDC         := sdc/$(DESIGN)_func.sdc sdc/$(DESIGN)_shift.sdc
 KIT_LIBS    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-.PHONY: all synth floorplan place cts groute route eco eco_shift final views signoff model bench ci clean libs check-placed
+.PHONY: all synth floorplan place cts groute route eco eco_shift eco_last final views signoff model bench ci clean libs check-placed
 .DELETE_ON_ERROR:
 
 all: final
@@ -40,6 +40,7 @@ route_inputs     := $(BUILD)/groute/$(DESIGN).odb flow/setup.tcl flow/route.tcl 
 eco_repair_inputs := $(BUILD)/route/$(DESIGN).odb flow/setup.tcl flow/clock.tcl flow/slow_nets.tcl flow/eco_places.tcl flow/eco.tcl $(SDC)
 eco_inputs       := $(BUILD)/eco/$(DESIGN).repaired.odb $(BUILD)/eco/places.txt $(BUILD)/route/drc.rpt flow/setup.tcl flow/eco_places.tcl flow/eco_route.tcl $(SDC)
 eco_shift_inputs := $(BUILD)/eco/$(DESIGN).odb flow/setup.tcl flow/clock.tcl flow/slow_nets.tcl flow/eco_places.tcl flow/eco.tcl flow/eco_route.tcl $(SDC)
+eco_last_inputs  := $(BUILD)/eco/$(DESIGN).odb $(BUILD)/eco/$(DESIGN).spef $(BUILD)/eco/drc.rpt flow/setup.tcl flow/eco_places.tcl flow/eco_last.tcl flow/eco_route.tcl $(SDC)
 final_inputs     := $(BUILD)/$(FINAL_FROM)/$(DESIGN).odb flow/setup.tcl flow/finish.tcl $(SDC)
 
 $(BUILD)/%/inputs.sha256: FORCE
@@ -62,6 +63,7 @@ $(BUILD)/route/inputs.sha256:     $(BUILD)/groute/$(DESIGN).odb
 $(BUILD)/eco/repair.sha256:       $(BUILD)/route/$(DESIGN).odb
 $(BUILD)/eco/inputs.sha256:       $(BUILD)/eco/$(DESIGN).repaired.odb
 $(BUILD)/eco_shift/inputs.sha256: $(BUILD)/eco/$(DESIGN).odb
+$(BUILD)/eco_last/inputs.sha256:  $(BUILD)/eco/$(DESIGN).odb
 $(BUILD)/final/inputs.sha256:     $(BUILD)/$(FINAL_FROM)/$(DESIGN).odb
 
 FORCE:
@@ -89,6 +91,7 @@ groute:    $(BUILD)/groute/$(DESIGN).odb
 route:     $(BUILD)/route/$(DESIGN).odb
 eco:       $(BUILD)/eco/$(DESIGN).odb
 eco_shift: $(BUILD)/eco_shift/$(DESIGN).odb
+eco_last:  $(BUILD)/eco_last/$(DESIGN).odb
 final:     $(BUILD)/final/$(DESIGN).odb
 
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha256 | libs
@@ -140,6 +143,14 @@ $(BUILD)/eco_shift/$(DESIGN).odb: $(BUILD)/eco_shift/inputs.sha256
 	$(call eco_repair,shift,eco_shift)
 	$(call eco_routing,shift,eco_shift)
 
+# The last round: sizing and hold repair on the first round's routed
+# database, hold in shift mode on the same changes, one routing of the
+# changed nets.
+$(BUILD)/eco_last/$(DESIGN).odb: $(BUILD)/eco_last/inputs.sha256
+	ECO_MODE=last $(OPENROAD) -log $(BUILD)/eco_last/eco_last.log flow/eco_last.tcl
+	ECO_MODE=last_shift $(OPENROAD) -log $(BUILD)/eco_last/eco_last_shift.log flow/eco_last.tcl
+	$(call eco_routing,last,eco_last)
+
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha256
 	$(OPENROAD) -log $(BUILD)/final/final.log flow/finish.tcl
 
@@ -183,4 +194,4 @@ ci: place check-placed
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts \
-	    $(BUILD)/groute $(BUILD)/route $(BUILD)/eco $(BUILD)/eco_shift $(BUILD)/final $(BUILD)/signoff
+	    $(BUILD)/groute $(BUILD)/route $(BUILD)/eco $(BUILD)/eco_shift $(BUILD)/eco_last $(BUILD)/final $(BUILD)/signoff
