@@ -38,9 +38,9 @@ cts_inputs       := $(BUILD)/place/$(DESIGN).odb flow/setup.tcl flow/clock.tcl f
 groute_inputs    := $(BUILD)/cts/$(DESIGN).odb flow/setup.tcl flow/slow_nets.tcl flow/global_route.tcl $(SDC)
 route_inputs     := $(BUILD)/groute/$(DESIGN).odb flow/setup.tcl flow/route.tcl $(SDC)
 eco_repair_inputs := $(BUILD)/route/$(DESIGN).odb flow/setup.tcl flow/clock.tcl flow/slow_nets.tcl flow/eco_places.tcl flow/eco.tcl $(SDC)
-eco_inputs       := $(BUILD)/eco/$(DESIGN).repaired.odb $(BUILD)/eco/places.txt $(BUILD)/route/drc.rpt flow/setup.tcl flow/eco_places.tcl flow/eco_route.tcl $(SDC)
-eco_shift_inputs := $(BUILD)/eco/$(DESIGN).odb flow/setup.tcl flow/clock.tcl flow/slow_nets.tcl flow/eco_places.tcl flow/eco.tcl flow/eco_route.tcl $(SDC)
-eco_last_inputs  := $(BUILD)/eco/$(DESIGN).odb $(BUILD)/eco/$(DESIGN).spef $(BUILD)/eco/drc.rpt flow/setup.tcl flow/eco_places.tcl flow/eco_last.tcl flow/eco_route.tcl $(SDC)
+eco_inputs       := $(BUILD)/eco/$(DESIGN).repaired.odb $(BUILD)/eco/places.txt $(BUILD)/route/drc.rpt flow/setup.tcl flow/eco_places.tcl flow/eco_route.tcl flow/eco_access_pins.txt $(SDC)
+eco_shift_inputs := $(BUILD)/eco/$(DESIGN).odb flow/setup.tcl flow/clock.tcl flow/slow_nets.tcl flow/eco_places.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_access_pins.txt $(SDC)
+eco_last_inputs  := $(BUILD)/eco/$(DESIGN).odb $(BUILD)/eco/$(DESIGN).spef $(BUILD)/eco/drc.rpt flow/setup.tcl flow/eco_places.tcl flow/eco_last.tcl flow/eco_route.tcl flow/eco_access_pins.txt $(SDC)
 final_inputs     := $(BUILD)/$(FINAL_FROM)/$(DESIGN).odb flow/setup.tcl flow/finish.tcl $(SDC)
 
 $(BUILD)/%/inputs.sha256: FORCE

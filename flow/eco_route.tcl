@@ -82,28 +82,37 @@ dict for {name place} $places {
 }
 # A wire that was kept can still leave a pin of a moved neighbour with no
 # access point (DRT-1231), which stops the router. The pins named in an
-# earlier attempt's log lose their nets' wires too.
-set access_file $out_dir/access_pins.txt
-if {[file exists $access_file]} {
-    set handle [open $access_file]
-    foreach pin [split [string trim [read $handle]] \n] {
+# earlier attempt's log lose their nets' wires too, and so do those of
+# flow/eco_access_pins.txt, which the first round's attempts on route-7
+# met one at a time (eco-7b and eco-8: each stopped an attempt in the
+# router's third iteration).
+set access_pins [list]
+foreach access_file [list flow/eco_access_pins.txt $out_dir/access_pins.txt] {
+    if {[file exists $access_file]} {
+        set handle [open $access_file]
+        lappend access_pins {*}[split [string trim [read $handle]] \n]
+        close $handle
+    }
+}
+if {[llength $access_pins] > 0} {
+    foreach pin $access_pins {
         set slash [string last / $pin]
         set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
         if {$inst eq "NULL"} {
-            error "no instance for pin $pin in $access_file"
+            error "no instance for pin $pin (flow/eco_access_pins.txt or $out_dir/access_pins.txt)"
         }
         set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
         dict set touched [$net getName] $net
     }
-    close $handle
 }
 
-# A box (ECO_REROUTE_BOX = "x1 y1 x2 y2" in um; empty by default) whose
-# pins' nets all lose their wires: cell pins and macro pins that overlap it.
-# The changed nets alone left 92 of 93 markers at the root store's high
-# macro's east pin edge, among kept wires there (eco-8b), where the whole
-# routing of route-7 ended clean.
-set reroute_box [env_or ECO_REROUTE_BOX ""]
+# A box (ECO_REROUTE_BOX = "x1 y1 x2 y2" in um) whose pins' nets all lose
+# their wires: cell pins and macro pins that overlap it. The changed nets
+# alone left 92 of 93 markers at the root store's high macro's east pin
+# edge, among kept wires there (eco-8b); with the nets of a box around the
+# lower end of that edge routed again, 10 were left there (eco-8c). The
+# first round takes that box by default, the later rounds none.
+set reroute_box [env_or ECO_REROUTE_BOX [expr {$eco_mode eq "func" ? "205 170 216 190" : ""}]]
 if {[llength $reroute_box] == 4} {
     set dbu [$block getDbUnitsPerMicron]
     lassign [lmap value $reroute_box {expr {round($value * $dbu)}}] bx1 by1 bx2 by2
@@ -168,18 +177,16 @@ close $handle
 puts "eco: $violation_nets nets named in $violation_file added"
 
 # ---------------------------------------------------------------- whole reroute
-# With ECO_REROUTE_ALL = 1 (the first round's default) every signal net loses its wires and
-# the whole block is routed again from a new global route, as in the route
-# stage. With the changed nets alone (run eco-8c: 10,482 nets, with a box
-# of 459 more), the global route of those nets among the kept wires left
-# 1,534 overflow, the detailed route ended with 10 violations at the root
-# store's high macro's pin edge after twenty iterations, and setup fell by
-# 124 ps from placement estimates to extracted wires (the worst path's last
-# net alone 136.9 ps of wire delay). The route stage's whole routing of
-# nearly the same placement ended clean (route-7). ECO_REROUTE_ALL = 0 (the
-# later rounds' default, whose changes are few) keeps the wires of the nets
-# that the round left alone.
-set reroute_all [env_or ECO_REROUTE_ALL [expr {$eco_mode eq "func" ? 1 : 0}]]
+# With ECO_REROUTE_ALL = 1 every signal net loses its wires and the whole
+# block is routed again from a new global route, as in the route stage.
+# The default (0) keeps the wires of every net that the round left alone.
+# The changed nets alone (eco-8c: 10,482 nets with the box) ended with 10
+# router violations and setup at -179.9 ps on extracted wires, 124 ps
+# below the repair's placement estimates. The whole reroute (eco-9, flow
+# of commit f767b3d: 359 global-route overflow) ended with 14 violations at
+# the same macro edge and -324.5 ps (TNS -432.6 ns, hold -56.2 ps): new
+# routes for every net undo the repair made on the old ones.
+set reroute_all [env_or ECO_REROUTE_ALL 0]
 if {$reroute_all eq "1"} {
     puts "eco: [dict size $touched] nets changed by the round; every signal net is routed again"
     foreach net [$block getNets] {

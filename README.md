@@ -309,7 +309,7 @@ the protocol models.
 | `make cts` | clock gate splitting, clock trees, macro clock drivers, clock gates moved to tree nets nearer the register arrival, `hclk` chain, setup and hold repair |
 | `make groute` | global routing with the track budgets, setup repair on global-route parasitics, the nets slow on their global routes repaired on placement estimates, and an incremental route |
 | `make route` | detailed routing and extraction |
-| `make eco` | the first ECO round: `hclk` chain, clock gates and clock-tree buffers sized up where their sinks are slow or late, nets slow on their routed wires, setup and hold repair in `func` on extracted wires, hold repair in `shift` in a session of its own, then the whole block routed again from a new global route (`ECO_REROUTE_ALL=0` routes only the changed nets); the repair has a content stamp of its own, so a change to the routing alone reuses the repaired database |
+| `make eco` | the first ECO round: `hclk` chain, clock gates and clock-tree buffers sized up where their sinks are slow or late, nets slow on their routed wires, setup and hold repair in `func` on extracted wires, hold repair in `shift` in a session of its own, then one routing of the changed nets and of every net with a pin at the lower end of the root store's high macro's east pin edge (`ECO_REROUTE_ALL=1` routes the whole block again); the repair has a content stamp of its own, so a change to the routing alone reuses the repaired database |
 | `make eco_shift` | a second ECO round in `shift`, from the first round's routed database: slow nets and hold in shift mode |
 | `make eco_last` | the last ECO round, from the first round's routed database: nets slow on their extracted wires buffered, setup by sizing, pin and threshold swaps, hold in `func` and `shift`, and a routing of the changed nets alone |
 | `make final` | fill, netlist, DEF and GDS, from the first ECO round's database, or with `FINAL_FROM=route` (or `eco_shift`, `eco_last`) from that stage's |
