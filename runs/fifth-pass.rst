@@ -366,3 +366,48 @@ placement estimates, and hold -21.0 ps. The routed changes cost 124 ps against t
 estimates; the paths that lost it have not been read. No fill, GDS or sign-off has run on this
 database, and its stamp does not match the ECO stage's inputs (the probe ran the routing
 alone), so `make eco` repeats the round.
+
+11. Whole reroute after the ECO repair (eco-9)
+==============================================
+
+Since `route-7`'s whole routing of nearly the same placement had ended clean while the
+routing of the changed nets alone had not, the ECO round's routing was made to route the
+whole block again from a new global route (commit ec58d94, `ECO_REROUTE_ALL=1`). The repair
+got a content stamp of its own in the same commit, so that a change to the routing alone
+reuses the repaired database; its inputs hash as those of `eco-8`'s repair did (the route
+database, `setup.tcl`, `clock.tcl`, `slow_nets.tcl`, `eco_places.tcl`, `eco.tcl` and both SDC
+files), so `eco-8`'s repaired database was kept.
+
+`THREADS=12 make eco` (run `eco-9`, flow of commit f767b3d) destroyed 174,299 wires of
+177,842 nets. The global route with the global route stage's twelve extra iterations took 26
+minutes and left 359 overflow (234 in `groute-10`). The detailed route took 1 h 29 min (peak
+36.3 GB, against 31.2 in `route-7`)::
+
+    violations after iterations 0 to 20: 77907 13918 11404 563 186 127 113 101 101 55 55 42 42 27 27 27 21 21 21 14 14
+
+    Viol/Layer          M2     M3     M4     V5     M6
+    CutSpcTbl            0      0      0      1      0
+    Metal Spacing        1      1      1      0      6
+    Short                0      0      1      0      3
+
+All 14 lie at the root store's high macro's east pin edge again (x = 210.8 to 212.5 um, y =
+179.7 to 185.9 um), where `route-7` had ended clean after 12 iterations; no antenna
+violation. On its extracted wires the stage report reads::
+
+    worst slack max -324.5
+    tns max -432629.5
+    worst slack min -56.2
+
+so the whole reroute undid the repair: -324.5 ps (TNS -432.6 ns) against -55.9 ps on the
+repair's placement estimates, -179.9 ps for the changed nets alone (`eco-8c`) and -334.2 ps
+before the round; hold -56.2 ps; 1,624 slew pins over their limit at SS in the stage's own
+report (worst 885 ps at `_180226_/A1`). The worst path runs from `u_walk.xb_req_op[0]_reg`
+to `u_front.u_lanes.stage[13][22]_reg`; two of its stages carry 298.3 ps (`place30760`, a
+BUFx5 with fanout 33 fed over a long wire by `_141630_`) and 161.1 ps (`place29649` to
+`_145160_`), that is nets whose new routes are long, where the repair had buffered their old
+ones. Routing every net again throws away the routes that the repair was made on, so the
+round's default went back to routing the changed nets alone, with the box of `eco-8c` and the
+two scan pins that had each stopped an attempt with DRT-1231 routed again from the start
+(commit 019fdde). The global route stage routes without timing (no
+`-critical_nets_percentage`); a timing-driven global route of those long nets has not been
+tried.

@@ -81,3 +81,4 @@ signoff-route-7-routing-2,signoff run --only routing -j 8 on final-r7 from a scr
 eco-8b,make eco_resume on eco-8's repaired database (flow of commit 01b57f0: router markers after every iteration; eco-8's two pins without access listed); no DRT-1231; 10023 nets; violations 60749 4018 2401 184 117 105 97 93 after iterations 0 to 7 (seventh 18 min 36 s on one thread); 92 of the 93 markers between x = 210.3 and 212.7 um and y = 175.5 and 184.8 um at the root store's high macro's east pin edge; stopped in the eighth iteration without a database,eco,,,,,93,
 eco-8c,make eco_resume on eco-8's repaired database with ECO_REROUTE_BOX="205 170 216 190" (flow of commit 6f6c4e1): 459 more nets with a pin at the root store's high macro's east edge; 10482 nets; violations 61904 4500 2635 256 146 127 126 126 122 85 47 47 19 19 17 17 17 17 17 10 10 after twenty iterations; 10 left at that edge (8 on M6; 2 on M4); 0 antenna violations; extracted: setup -179.9 ps (TNS -48.4 ns) and hold -21.0 ps; no fill or sign-off,eco,-179.9,-48402.1,-21.0,,10,
 checks-final-r7-2,project's own checks on final-r7 from a scratch checkout of commit b353997: scan shift simulation SCAN PASS (16 chains of 1689 to 1690 flops flushed; 225 key flops clear after test_mode; 8 gated outputs held on 3444 shift edges); clock report CLOCKS PASS in func and shift at SS and FF,checks,,,,,,
+eco-9,make eco on eco-8's kept repaired database (its repair inputs hash as before) with the whole block routed again (flow of commit f767b3d; ECO_REROUTE_ALL=1): 174299 wires of 177842 nets destroyed; global route 26 min with 12 extra iterations and 359 overflow; detailed route 1 h 29 min (peak 36.3 GB); violations 77907 13918 11404 563 186 127 113 101 101 55 55 42 42 27 27 27 21 21 21 14 14 after twenty iterations; 14 left at the root store's high macro's east pin edge; 0 antenna violations; extracted: setup -324.5 ps (TNS -432.6 ns) and hold -56.2 ps; 1624 slew pins; no fill or sign-off,eco,-324.5,-432629.5,-56.2,359,14,
