@@ -408,6 +408,4 @@ BUFx5 with fanout 33 fed over a long wire by `_141630_`) and 161.1 ps (`place296
 ones. Routing every net again throws away the routes that the repair was made on, so the
 round's default went back to routing the changed nets alone, with the box of `eco-8c` and the
 two scan pins that had each stopped an attempt with DRT-1231 routed again from the start
-(commit 019fdde). The global route stage routes without timing (no
-`-critical_nets_percentage`); a timing-driven global route of those long nets has not been
-tried.
+(commit 019fdde).
