@@ -136,7 +136,9 @@ has not been written since is answered fail.
 2.2 Latency
 -----------
 
-With the engine idle, the timing at the ports is as follows for a request accepted in cycle t.
+A request accepted in cycle t is transferred at rising edge t of `clk`, and an output presented
+in cycle t+k is first sampled high at the k-th rising edge after that one. With the engine idle,
+the timing at the ports is as follows for a request accepted in cycle t.
 
 * A read or write whose leaf is cached is granted its lookup in t+1, and its pad request is
   first presented in t+8.
@@ -186,10 +188,11 @@ the walker and 48 to 63 for the sequencer. A tag is not reused until its answer 
 Pads are returned in the order of their requests. Ciphertext beats carry the tag of their
 request. The two beats of one line are presented back to back, beat 0 first, and lines may
 arrive in any order. The engine holds `aes_pad_ready` high after reset. It drops `aes_ct_ready`
-only for the cycle after a first beat that found no free lane, and never for a second beat or a
-beat of the sequencer. On a sequential read stream it takes a line every 8/`HASH_LANES` cycles,
-which at four lanes would be a beat in every cycle. Ciphertext is expected only for kinds 1, 2
-and 3.
+from the cycle after a first beat of a front-end line (tag 0 to 31) that found no free lane until
+a lane takes that beat, and for no other reason. A second beat or a sequencer beat presented
+meanwhile waits as well. On a sequential read stream the engine takes a line every
+8/`HASH_LANES` cycles, which at four lanes would be a beat in every cycle. Ciphertext is
+expected only for kinds 1, 2 and 3.
 
 4. Metadata port
 ================
@@ -212,11 +215,12 @@ effect in command order. Metadata lines are written only by this engine.
 
 The registers are 32 bits wide at the byte offsets of section 5.2. Only 32-bit transfers are
 served. Any other `ahb_hsize` gets a two-cycle ERROR response and has no effect. A read of an
-unmapped offset returns 0 and a write to one is ignored, both with OKAY. ID, `HASH_LANES` and
-unmapped offsets are answered on `hclk` with no wait state. Every other mapped register lives on
-`clk` and is reached through the four-phase handshake, so its access is stretched by wait
-states, typically five to seven `hclk` cycles. An access to a core register while the fabric
-side sees the core in reset gets a two-cycle ERROR response and has no effect (section 8.2).
+unmapped offset returns 0 and a write to one is ignored, both with OKAY. A write to a read-only
+register is ignored with OKAY. ID, `HASH_LANES` and unmapped offsets are answered on `hclk`
+with no wait state. Every other mapped register lives on `clk` and is reached through the
+four-phase handshake, so its access is stretched by wait states, typically five to seven `hclk`
+cycles. An access to a core register while the fabric side sees the core in reset gets a
+two-cycle ERROR response and has no effect (section 8.2).
 
 5.2 Registers
 -------------
@@ -252,10 +256,11 @@ Offset  Name               Access Reset       Function
 0x054   WALK_FAIL_COUNT    RO     0           walks and sequencer fetches that failed
 ======= ================== ====== =========== ==============================================
 
-The counters are 32 bits and wrap. The initialization invalidates the cache without write-back,
-clears the root store, and writes a zero block with its MAC for every L0 block from INIT_FIRST
-to INIT_FIRST + INIT_COUNT - 1 and for every L1 and L2 ancestor of those blocks. Tree ready is
-set when it ends. INIT_COUNT must be at least 1, and INIT_FIRST + INIT_COUNT at most 2^24.
+Bits outside a register's field read 0 and are ignored when written. The counters are 32 bits
+and wrap. The initialization invalidates the cache without write-back, clears the root store,
+and writes a zero block with its MAC for every L0 block from INIT_FIRST to
+INIT_FIRST + INIT_COUNT - 1 and for every L1 and L2 ancestor of those blocks. Tree ready is set
+when it ends. INIT_COUNT must be at least 1, and INIT_FIRST + INIT_COUNT at most 2^24.
 
 5.3 Programming order
 ---------------------
@@ -265,9 +270,16 @@ INIT_FIRST and INIT_COUNT, then INIT_CMD, and waits for tree ready. A key write 
 initialization with requests in flight is allowed. Requests accepted before the write may be
 answered pass or fail, and every request accepted after it is answered fail until tree ready
 is set again. REGION_BASE and MD_BASE may be changed only while tree ready is clear, followed by
-a new initialization. An INIT_CMD written while an initialization is busy starts a second one
-when the first ends. Tree ready may then be set for a few cycles between the two, and requests
-accepted before the second one ends may pass or fail.
+a new initialization. INIT_FIRST and INIT_COUNT must not be written while an initialization is
+busy.
+
+A key written while an initialization is busy applies to it, and the end of that initialization
+sets tree ready. A MAC computed while the key is written may use the old key, the new key or
+both. Any number of INIT_CMD writes while an initialization runs start one further
+initialization in all, which begins when the running one ends. An initialization waits to start
+until the sequencer's current job has ended, and INIT_CMD writes in that time start no further
+one. Tree ready is set when the running initialization ends and stays set during the further
+one, and requests accepted before the further one ends may pass or fail.
 
 6. Requests that meet
 =====================
@@ -414,8 +426,9 @@ may complete or be dropped, but it takes effect before any later command to the 
 Without this, old pads and read data would answer requests of the next initialization that reuse
 their tags.
 
-After the core's synchronized reset is released, `sch_req_ready` may rise in the next cycle.
-A request accepted then is answered fail, because the key is not loaded.
+Every ready of the ports on `clk` is first high at the fifth rising `clk` edge after `rst_n`
+rises, which is the first edge at which a transfer can take place. A request accepted then is
+answered fail, because the key is not loaded.
 
 8.3 Fabric reset alone
 ----------------------

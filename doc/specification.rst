@@ -22,7 +22,8 @@ computed from the address alone, and the tree has a fixed shape.
 The block is flat, with 14 SRAM macros in ASAP7, and runs at 1.1 GHz. It was planned at about
 50,000 standard cells, and its synthesized netlist holds about 145,000 (section 3). Its size is set by the number of hash lanes (`HASH_LANES`, 2 to 4). With counters
 hitting in the cache it verifies one line every 8/`HASH_LANES` cycles. `HASH_LANES` is 2, so
-the target is one line every 4 cycles, or 17.6 GB/s (35.2 GB/s at four lanes).
+the target is one line every 4 cycles, or 17.6 GB/s (35.2 GB/s at four lanes). The throughput
+target applies to reads, and writes are not rated.
 
 2. Tree and formats
 ===================
@@ -108,7 +109,8 @@ L2 blocks   2^12        MD + 2^27 + 2^24 + 2^18 + b           L2 block b
 =========== =========== ===================================== =====================
 
 The MAC of data line i is in slot i[2:0] of its MAC line, at bytes 8s to 8s+7. The MAC takes
-bits 55:0 of the slot, and bits 63:56 are zero. One MAC line covers eight data lines.
+bits 55:0 of the slot, and bits 63:56 are written as zero and ignored when read. One MAC line
+covers eight data lines.
 
 3. Units
 ========
@@ -207,7 +209,8 @@ progress joins it, unless that walk has already ended, in which case a new walk 
 fill is dropped as present. A walk does not start while the other slot is fetching its L1 or L2
 block, or while the sequencer holds any block on its path. If its own L1 or L2 lookup misses on
 a block that the other slot is fetching, it drops its work and starts again when that fetch
-ends. So one block is never fetched twice.
+ends. No block is therefore fetched by both walk slots at once. A walk that starts again fetches
+its blocks again, including a leaf that it had already read.
 
 A walk accepted in cycle m is granted its L1, L2 and L3 lookups in m+1, m+2 and m+3 when the
 crossbar is free, and its leaf read is sent in m+1. All three lookups are always issued, and
@@ -300,8 +303,10 @@ re-MACed under {major+1, 0}.
 After the last child, the block is written as {major+1, all minors 0} and marked dirty, the
 lock is released and the overflow is counted. An overflow released without a change is not
 counted. The interrupted increment is then repeated and takes the minor from 0 to 1. A leaf
-overflow takes about 4,400 cycles at an AES latency of 6 to 10 cycles, and an L1 overflow with
-62 absent children about 6,000 cycles. Requests below the block wait that long.
+overflow takes about 4,400 cycles at an AES latency of 6 to 10 cycles when all 64 lines of the
+leaf have been written. It is shorter with fewer lines written, because a line not written since
+the initialization fails its old-counter check and is not re-encrypted. An L1 overflow with 62
+absent children takes about 6,000 cycles. Requests below the block wait that long.
 
 4.7 Initialization and reset
 ----------------------------
@@ -468,41 +473,47 @@ channel still keeps room for hold buffers.
 7. Throughput and queue depth
 =============================
 
-The throughput target is one line every 8/`HASH_LANES` cycles with counters hitting. It is
-measured from the first to the last pass response of the sustained run, so the latency of the
-first line is not counted. At four lanes the ciphertext port carries one beat in every cycle,
-two to a line, which is exactly the rate of the lanes. The front end therefore accepts a beat
-in every cycle, and the next MAC line of a sequential stream is read ahead.
+The throughput target is one line every 8/`HASH_LANES` cycles with counters hitting. It applies
+to reads, and writes are not rated. It is measured from the first to the last pass response of
+the sustained run, so the latency of the first line is not counted. At four lanes the
+ciphertext port carries one beat in every cycle, two to a line, which is exactly the rate of the
+lanes. The front end therefore accepts a beat in every cycle, and the next MAC line of a
+sequential stream is read ahead.
 
 A request holds a queue entry from its acceptance until its response is loaded into the
-response register. For a read that hits, the entry is held for the times in the following
-table, where C is the number of cycles from the pad request to the first ciphertext beat.
+response register. In a stream of reads, a new entry waits for the compare of its line against
+the open entries (section 4.1), so its lookup is granted three cycles after its acceptance and
+not one cycle after as with the engine idle. For a read that hits in such a stream, the entry is
+held for the times in the following table, where C is the number of cycles from the pad request
+to the first ciphertext beat.
 
 ================================================= ==================
 Step                                              Cycles
 ================================================= ==================
-acceptance to pad request (section 5.2)           8
+acceptance to pad request (section 5.2)           10
 pad request to first ciphertext beat              C
 beat register, eight words, lane result           11
 entry done, response register loaded              2
-total                                             21 + C
+total                                             23 + C
 ================================================= ==================
 
-At one request every 8/`HASH_LANES` cycles, Little's law gives the number of entries in use as
-(21 + C) x `HASH_LANES` / 8. A queue of 16 entries therefore sustains four lanes up to an AES
-latency of 11 cycles, three lanes up to 21 and two lanes up to 43. At the chosen two lanes, the
-16 entries carry an AES pipeline of up to 43 cycles, far deeper than the 8 cycles of the
-sustained run, which keeps about 7 entries in use. At four lanes the ciphertext port, at one
-beat a cycle, would be the limit. A slower AES pipeline lowers the throughput in proportion and
-loses no request.
+At one request every 8/`HASH_LANES` cycles, Little's law gives the number of entries needed as
+(23 + C) x `HASH_LANES` / 8. A queue of 16 entries therefore sustains four lanes up to an AES
+latency of 9 cycles, three lanes up to 19 and two lanes up to 41. The three-lane figure is
+derived only, since no three-lane build is run. At the chosen two lanes, the 16 entries carry an
+AES pipeline of up to 41 cycles, far deeper than the 8 cycles of the sustained run, at which
+about 8 entries are needed. At four lanes the ciphertext port, at one beat a cycle, would be the
+limit. A slower AES pipeline lowers the throughput in proportion and loses no request.
 
-The front end reads a read's MAC line when the read is accepted, and the command reaches the
-metadata port in t+3. When a read of the first line of a MAC line (i[2:0] = 0) is accepted, the
-next MAC line is read ahead as well. The MAC slot is needed in the buffer by t+18+C, so a
-metadata latency of up to about 12 + C cycles is hidden for the first line of a stream. With
-the read-ahead, which starts eight lines earlier (16 cycles at four lanes, 32 at two), a
-latency of up to about 28 + C is hidden at four lanes and 44 + C at two. The sustained run uses
-a metadata latency of 20 cycles, inside both bounds.
+The front end reads a read's MAC line when the read is accepted. With the engine idle, the
+command of a read accepted in cycle t is presented and taken at the metadata port in t+4. When
+a read of the first line of a MAC line (i[2:0] = 0) is accepted, the next MAC line is read ahead
+as well. The metadata latency is the number of cycles from the transfer of a read command to
+that of its first read beat. A read with the engine idle is answered in t+21+C as long as that
+latency is at most 9 + C (17 cycles at C = 8). With the read-ahead, which starts eight lines
+earlier (16 cycles at four lanes, 32 at two), a latency of up to about 25 + C is hidden at four
+lanes and 41 + C at two. The sustained run uses a metadata latency of 20 cycles, inside both
+read-ahead bounds.
 
 8. Clocks, resets and modes
 ===========================

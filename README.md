@@ -53,7 +53,7 @@ signed off.
 | core clock at SS, 5% OCV, 27 ps uncertainty | 0.909 ns, setup met | fifth pass, current flow, `route-7`'s final database with no repair after routing (sign-off `slack`, run `signoff-route-7-timing`): `func` SS WNS -334.2 ps, 5,200 of 57,543 endpoints (TNS -280.4 ns), TT -134.6 ps, FF -36.9 ps, output setup -34.5 ps at `md_wd_valid`; the ECO round's repair on its extracted wires reached -65.4 ps (TNS -5.6 ns) with changed nets on placement estimates (`eco-7`) and -55.9 ps (TNS -3.4 ns) with clock-tree buffers sized up (`eco-8`, commit 9516728), its routing not yet ended in either; fourth pass's unrepaired route (`route-5u`), whole sign-off run: `func` SS WNS -601.4 ps, 6,726 of 57,543 endpoints (TNS -673.3 ns), TT -376.7 ps, FF -243.6 ps, output setup -217.8 ps at `md_wd_valid` (sign-off `slack`); fifth pass -82.1 ps after the tree (`cts-11`), -423.8 ps at global route and -269.4 ps after setup repair, slow nets and the incremental route (`groute-10`), not routed; second pass, sign-off's `func` SS timing on the routed block: WNS -573.6 ps with 7,659 of 57,787 endpoints failing (TNS -561.4 ns), -358.3 ps at TT and -246.5 ps at FF (sign-off `slack`), against -48.3 ps placed, -85.5 ps after the tree and -412.1 ps at global route; a repair-only ECO probe on its extracted wires reached -53.8 ps (TNS -10.9 ns) before routing its changes (`eco-2-probe`); fourth pass -141.2 ps after the tree (`cts-10`), -639.0 ps at global route and -260.6 ps after setup repair, slow nets and the incremental route (`groute-9`), not routed; third pass -83.9 ps after the tree (`cts-9`), -480.0 ps at global route and -258.5 ps after setup repair on global-route parasitics and the incremental route (`groute-8`), -317.3 ps routed and extracted (`route-4`, TNS -827.9 ns), -48.8 ps after the ECO round's repair sessions with changed nets estimated (`eco-3`, routing not ended); the ECO round's repair sessions took the second pass's routed database to -31.8 ps with changed nets estimated (`eco-trial-8`, not routed); first pass -516.2 ps at SS, -268.7 ps at TT, -135.6 ps at FF | missed |
 | fabric clock | 2.0 ns | worst `hclk` setup slack +301.6 ps at SS on the second pass's routed block, +289.1 ps on the first (sign-off's `func` SS reports) | met, not signed off |
 | hold at FF | met | fifth pass, `route-7`'s final database (sign-off `slack`, `signoff-route-7-timing`): `func` FF -47.8 ps, 1,680 endpoints (-12.8 ns), `shift` FF -47.8 ps, 1,733 endpoints; the ECO round's hold repair reached +2.0 ps in both modes before routing (`eco-7`, `eco-8`); fourth pass's unrepaired route (`route-5u`, sign-off `slack`): `func` FF -46.3 ps, 2,460 endpoints (-23.5 ns), `shift` FF -49.6 ps, 2,576 endpoints; third pass, ECO round's repair sessions with changed nets estimated (`eco-3`): `func` -75.9 ps left at one bank register (RSZ-0064), `shift` +2.0 ps; second pass: `func` FF -71.5 ps, 1,729 endpoints (-28.9 ns); `shift` FF -203.0 ps, 1,932 endpoints (-54.9 ns), from `hclk` to `clk` flops; first pass `func` FF -65.9 ps and `shift` FF -270.8 ps | missed |
-| throughput, `HASH_LANES` = 2 | at most 8 cycles a line per lane (one line every 4 cycles, 17.6 GB/s) | 2040 x 2 / 511 = 7.98 (`test=workload`) | met on RTL |
+| throughput of reads, `HASH_LANES` = 2 | at most 8 cycles a line per lane (one line every 4 cycles, 17.6 GB/s), writes not rated | 2040 x 2 / 511 = 7.98 (`test=workload`) | met on RTL |
 | counter-cache lookup | exactly 6 cycles at every bank and the root store | 6 at minimum and maximum (`test=latency`) | met on RTL |
 | size | about 50,000 cells; sign-off bar 150,000 cells | 141,381 cells, 27,062 flops, 14 macros (`synth-8`, sign-off `size` PASS on the second pass); 140,653 cells from the current RTL (`synth-9`); 165,059 placed cells (`place-6`), 165,391 (`place-7`) | bar met; planned size missed |
 | outline | 1.5 to 1, 52% starting utilization | die 340.20 x 226.80 um, core 331.56 x 218.16 um, frozen; 52.4% at the floorplan and 54.5% placed in the second pass | met |
@@ -147,8 +147,8 @@ and it has not been run end to end. The block is not signed off.
 
 Known weaknesses, found by tests, probes or reading, and not yet mended:
 
-- A second `INIT_CMD` written during an initialization sets tree ready for a few cycles
-  between the two runs.
+- A second `INIT_CMD` written during an initialization leaves tree ready set from the end of
+  the first run through the whole second run.
 - Misses on several leaves under one absent L1 block restart walks after merging on the
   parent: six reads fetched the leaves seven times. Answers are correct.
 - The sequencer works on one job at a time. A leaf overflow takes about 4,400 cycles for its
