@@ -23,7 +23,7 @@ RTL         := $(sort $(wildcard rtl/*.v))
 SDC         := sdc/$(DESIGN)_func.sdc sdc/$(DESIGN)_shift.sdc
 KIT_LIBS    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-.PHONY: all synth floorplan place cts groute route eco eco_shift eco_last final views signoff model bench ci clean libs check-placed
+.PHONY: all synth floorplan place cts groute route eco eco_shift eco_last final views signoff model bench unit ci clean libs check-placed
 .DELETE_ON_ERROR:
 
 all: final
@@ -186,9 +186,15 @@ model:
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
-# The test command: function checks with mutants, the flow through placement,
-# the floorplan and scan check and the early sign-off run on the placed design.
-ci: place check-placed
+# Unit benches of the lanes and of the register block with the test-mode
+# interlock, which reach inside the units and so stay out of the sign-off bench.
+unit:
+	BUILD_DIR=$(BUILD)/unit tb/unit/run_lane_csr.sh
+
+# The test command: unit benches, function checks with mutants, the flow through
+# placement, the floorplan and scan check and the early sign-off run on the
+# placed design.
+ci: unit place check-placed
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 12 --out $(BUILD)/signoff/function
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/place/$(DESIGN).odb -j 12
 

@@ -229,8 +229,10 @@ from the second. The findings are given in the following table, with the bench r
      - Raising `scan_en` with `test_mode` low, or both in the same cycle, shifts the key out
        before the clear is captured. The lane accumulators also reveal the key.
      - serious
-     - The internal scan enable stays low until the clear has been applied for two cycles,
-       through an unscanned interlock that only the core reset clears. The lane accumulators
-       and the held AHB write data are cleared too.
-     - `test=sweeps` (`scan_en` toggled in traffic with `test_mode` low), scan shift
-       simulation
+     - The internal scan enable stays low until every copy of the clear, the `hclk` copy on
+       the held AHB write data included, has been applied for two cycles, through an unscanned
+       interlock that only the core reset clears. The lane accumulators and the held AHB write
+       data are cleared too, and a fabric reset clears the write data of an access that it cuts.
+     - `test=sweeps` (`scan_en` toggled in traffic with `test_mode` low), register block unit
+       bench (interlock opening after a cut key write and during key writes in flight), scan
+       shift simulation (leak runs)

@@ -118,9 +118,10 @@ each tag macro, and the top level must budget its own drop on top of that.
 =======
 
 Full scan has 16 chains on `scan_in` and `scan_out`, within 10% of each other in length. The
-tester raises `test_mode` in functional mode with `clk` running and waits at least five `clk`
-cycles before shifting, because the engine clears its key and verified blocks first and keeps
-shifting locked until then. `scan_en` selects shift, and both clock pins carry the 100 MHz shift
+tester raises `test_mode` in functional mode with `clk` and `hclk` running and waits at least
+16.4 ns (seven `clk` and five `hclk` cycles) before shifting, because the engine clears its key,
+its held register write data and its verified blocks first and keeps shifting locked until
+then. `scan_en` selects shift, and both clock pins carry the 100 MHz shift
 clock. While `test_mode` is high the block presents no pad request, response, command or write
 beat on its `clk` ports, and takes and drops every pad, ciphertext beat and read return offered
 to it. Leaving test needs `test_mode` low, a core reset asserted before the second `clk` edge

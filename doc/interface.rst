@@ -435,8 +435,11 @@ answered fail, because the key is not loaded.
 
 `hresetn` clears the fabric side of the register block and nothing in the core. The key, the
 tree, the counters and all traffic on `clk` are unaffected. The request level of the handshake
-drops, and the held address and data are kept, so an access already handed to the core either
-completes there once with its own address and data or is never seen. After the reset, the
+drops at the first `hclk` edge of the reset, and the held address and data are kept while the
+core can still take the access, which it can for at most three `clk` cycles after that edge.
+The held write data is cleared at the third `hclk` edge of the reset, at least 4 ns after the
+first. An access already handed to the core therefore either completes there once with its own
+address and data or is never seen, and its write data does not outlive it. After the reset, the
 fabric side starts a new access only when it has seen the core's acknowledge low, because its
 acknowledge synchronizer resets to busy.
 
@@ -467,6 +470,9 @@ Reset      Part                                                     Length
            behind the synchronizer                                  (2.0 ns)
 `hresetn`  acknowledge synchronizer refilled with its busy reset    2 `hclk` cycles
            value                                                    (4.0 ns)
+`hresetn`  held write data of a cut access cleared at the third     2 `hclk` cycles
+           `hclk` edge of the reset, which the synchronizer's       (4.0 ns)
+           release leaves inside the reset
 ========== ======================================================== ===================
 
 The minimum length of `rst_n` is therefore 8 `clk` cycles (7.3 ns), and that of `hresetn` is
@@ -496,8 +502,12 @@ transfers at the core reset that ends test mode (section 8.2). The register bus 
 register block's flops hold chain data, and register transfers have no defined answer until the
 core reset and the register writes that end test mode.
 
-`scan_en` has no effect until the clear has been applied for two cycles, which is at the latest
-five `clk` cycles after `test_mode` rises. The scan interlock is cleared only by the core reset,
+`scan_en` has no effect until every copy of the clear has been applied for two cycles of its
+clock: the copies on `clk`, and the register block's copy on `hclk` that clears the held AHB
+write data, whose acknowledge returns to `clk` through a synchronizer. This is at the latest
+seven `clk` cycles and five `hclk` cycles after `test_mode` rises (16.4 ns at the rated
+clocks), and both clocks must run until then. A fabric reset does not reset that copy, so the
+clear holds through one. The scan interlock is cleared only by the core reset,
 so returning to functional operation needs a core reset, a key write and an initialization.
 `rst_n` must be asserted before the second rising `clk` edge after `test_mode` falls, because
 the port gates open at that edge and the flops behind them can hold shifted values. In `func`

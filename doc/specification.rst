@@ -614,8 +614,11 @@ data that DRAM holds in the clear and it cannot be used once its valid state is 
 synchronizer has one output flop for each unit that it clears or gates, so that no single flop
 drives the clear of the whole die, and all copies change on the same edge. Scan flops take that
 clear only in capture, so `mee_test_ctrl` keeps the internal scan enable low until every copy of
-the clear has been applied for two cycles. The interlock opens within five core cycles
-after `test_mode` rises, and shifting is possible from then on. It is cleared only by the core
+the clear has been applied for two cycles of its clock. The held AHB write data is on `hclk`:
+the register block applies its copy of the clear there and returns an acknowledge to `clk`
+through a `mee_sync`, which the interlock takes only after it has seen it low with the `clk`
+copies applied. The interlock opens at the latest seven core cycles and five fabric cycles
+after `test_mode` rises (16.4 ns), and shifting is possible from then on. It is cleared only by the core
 reset, so leaving test mode needs a core reset, a new key and a new initialization.
 
 Once the chains shift, the flops behind the ports on `clk` carry chain data, so the port outputs

@@ -21,6 +21,7 @@ module mee_csr #(
     input             clk,
     input             rst_n,
     input             test_clear,
+    output            clear_applied_seen,
     output reg [63:0] key,
     output reg        key_loaded,
     output reg        tree_ready,
@@ -74,6 +75,10 @@ module mee_csr #(
     wire        acknowledge_seen;
     wire        core_ready_seen;
     wire        clear_seen;
+    reg         clear_applied;
+    reg         clear_once;
+    reg  [1:0]  reset_age;
+    wire        cut_clear;
 
     wire        transfer;
     wire [11:0] offset;
@@ -116,12 +121,22 @@ module mee_csr #(
         .q      (core_ready_seen)
     );
 
+    // The fabric copy of the test clear is not reset by the fabric reset, so
+    // the clear and its acknowledge to the scan interlock hold through one.
     mee_sync u_clear_sync (
         .clk    (hclk),
-        .rst_n  (hrst_n),
+        .rst_n  (1'b1),
         .d      (test_clear),
         .q      (clear_seen)
     );
+
+    // Acknowledge to the scan interlock: the clear has been applied to the
+    // held write data at two consecutive hclk edges. It crosses to clk in
+    // the core side's u_clear_applied_sync.
+    always @(posedge hclk) begin
+        clear_once    <= clear_seen;
+        clear_applied <= clear_seen & clear_once;
+    end
 
     // Address phase decode
     assign transfer      = hsel && htrans[1] && hready;
@@ -228,9 +243,21 @@ module mee_csr #(
         end
     end
 
-    // Write data, cleared after its access and by test_clear
+    // Age of a fabric reset in hclk edges. The request level falls at the
+    // reset's first edge, and the core stops using the held access within
+    // three clk cycles of that (its request synchronizer and one edge). The
+    // third edge of the reset comes at least 4 ns after the first, so the
+    // held write data of an access cut by the reset is cleared there.
     always @(posedge hclk) begin
-        if (clear_seen) begin
+        reset_age <= {reset_age[0], ~hrst_n};
+    end
+
+    assign cut_clear = ~hrst_n & reset_age[1];
+
+    // Write data, cleared after its access, by a fabric reset that cut it
+    // and by test_clear
+    always @(posedge hclk) begin
+        if (clear_seen || cut_clear) begin
             write_data <= 32'b0;
         end else if (bus_state == BUS_CORE_WAIT && bus_next == BUS_CORE_REQUEST) begin
             write_data <= pending_write ? hwdata : 32'b0;
@@ -264,6 +291,13 @@ module mee_csr #(
         .rst_n  (rst_n),
         .d      (request),
         .q      (request_seen)
+    );
+
+    mee_sync u_clear_applied_sync (
+        .clk    (clk),
+        .rst_n  (rst_n),
+        .d      (clear_applied),
+        .q      (clear_applied_seen)
     );
 
     // Handshake

@@ -77,6 +77,7 @@ module skikda_mee #(
     wire       fabric_rst_n;
     wire [7:0] test_clear;
     wire       scan_enable_int;
+    wire       fabric_clear_applied;
 
     mee_reset_sync #(
         .COPIES     (9)
@@ -101,6 +102,7 @@ module skikda_mee #(
         .rst_n            (core_rst_n[0]),
         .test_mode        (test_mode),
         .scan_en          (scan_en),
+        .fabric_clear     (fabric_clear_applied),
         .test_clear       (test_clear),
         .scan_enable_int  (scan_enable_int)
     );
@@ -137,6 +139,7 @@ module skikda_mee #(
         .clk            (clk),
         .rst_n          (core_rst_n[1]),
         .test_clear     (test_clear[0]),
+        .clear_applied_seen (fabric_clear_applied),
         .hsel           (ahb_hsel),
         .haddr          (ahb_haddr),
         .htrans         (ahb_htrans),

@@ -129,7 +129,7 @@ run() {
 
 build netlist "$netlist"
 run netlist
-grep -E '^(chain|key|ports|SCAN)' "$build/netlist.log"
+grep -E '^(chain|key|leak|ports|SCAN)' "$build/netlist.log"
 grep -q '^SCAN FAIL' "$build/netlist.log" && fail "see $build/netlist.log"
 grep -q '^SCAN PASS$' "$build/netlist.log" || fail "no verdict in $build/netlist.log"
 
@@ -138,11 +138,14 @@ build broken "$build/broken.v"
 run broken +flush_only
 grep -q '^SCAN FAIL: chain 0 ' "$build/broken.log" || fail "the broken chain 0 was not detected (see $build/broken.log)"
 echo "broken copy: $(grep -m 1 '^SCAN FAIL: chain 0 ' "$build/broken.log" | sed 's/^SCAN FAIL: //')"
-# A copy whose key flops hold their value in test mode must fail the key
-# comparison.
+# A copy whose key flops, the held AHB write data among them, hold their
+# value in test mode must fail the key comparison and the leak runs.
 build held_key "$build/held_key.v"
 run held_key
 grep -q '^SCAN FAIL: key flops keep key bits after test_mode' "$build/held_key.log" \
     || fail "the held key was not detected (see $build/held_key.log)"
+grep -q '^SCAN FAIL: key bits reach scan_out' "$build/held_key.log" \
+    || fail "the held key's leak to scan_out was not detected (see $build/held_key.log)"
 echo "held-key copy: $(grep -m 1 '^key .*not cleared' "$build/held_key.log")"
-echo "scan: 16 chains of $netlist flushed, key flops clear after test_mode, gated outputs held"
+echo "held-key copy: $(grep -m 1 '^leak ' "$build/held_key.log")"
+echo "scan: 16 chains of $netlist flushed, key flops clear after test_mode, no key bit on scan_out, gated outputs held"

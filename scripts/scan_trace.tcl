@@ -121,11 +121,15 @@ for {set chain 0} {$chain < 16} {incr chain} {
 # Flop k of a chain of length L (k from 1 at the input) is read out before
 # shift edge L - k + 1, so its readout index is L - k.
 # Key flops are the hash key, its lane copies, the low half staged in the
-# register file and its loaded flag, named like u_csr.key_low[3]_reg.
-set key_pattern {(^|\.)[a-z_]*key[a-z_]*(\[[0-9]+\])?(_reg)?$}
+# register file and its loaded flag, named like u_csr.key_low[3]_reg, and
+# the held AHB write data on hclk, u_csr.write_data[3]_reg, which holds a key
+# half while a key write is under way.
+set key_pattern    {(^|\.)[a-z_]*key[a-z_]*(\[[0-9]+\])?(_reg)?$}
+set fabric_pattern {(^|\.)u_csr\.write_data\[[0-9]+\](_reg)?$}
 set max_length  0
 set keys        {}
 set key_insts   {}
+set fabric_keys 0
 file mkdir $out_dir
 set listing [open $out_dir/chains.txt w]
 foreach entry $chains {
@@ -137,10 +141,13 @@ foreach entry $chains {
     foreach flop $flops {
         incr position
         set name [string map {\\ {}} [$flop getName]]
-        if {[regexp $key_pattern $name]} {
+        if {[regexp $key_pattern $name] || [regexp $fabric_pattern $name]} {
             lappend keys [list $chain [expr {$length - $position}] $name]
             lappend key_insts $flop
             incr chain_keys
+            if {[regexp $fabric_pattern $name]} {
+                incr fabric_keys
+            }
         }
     }
     puts $listing [format "chain %2d  length %5d  lockups %d  parity %d  key flops %d" \
@@ -152,6 +159,7 @@ set include [open $out_dir/scan_chains.vh w]
 puts $include "localparam CHAIN_COUNT = 16;"
 puts $include "localparam MAX_LENGTH  = $max_length;"
 puts $include "localparam KEY_COUNT   = [llength $keys];"
+puts $include "localparam FABRIC_KEY_COUNT = $fabric_keys;"
 puts $include ""
 puts $include "integer chain_length \[0:CHAIN_COUNT-1\];"
 puts $include "integer chain_parity \[0:CHAIN_COUNT-1\];"
@@ -175,6 +183,9 @@ puts $include "end"
 close $include
 if {![llength $keys]} {
     check_failed "no key flops found in the chains"
+}
+if {$fabric_keys != 32} {
+    check_failed "$fabric_keys of the 32 held AHB write data flops found in the chains"
 }
 
 # Taps and fillers carry no logic, so they simulate as empty modules.

@@ -80,6 +80,12 @@ modes  = ["func"]
 reason = "request and acknowledge levels of the four-phase register handshake (specification 8.1)"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_csr.u_clear_applied_sync.d[0]_reg"]
+modes  = ["func"]
+reason = "acknowledge of the test clear applied on hclk, a level into the scan interlock's clk side (specification 8.4)"
+
+[[crossing]]
 scheme = "reset"
 from   = ["u_csr.u_core_ready_sync.d[0]_reg", "u_csr.u_clear_sync.d[0]_reg"]
 modes  = ["func"]

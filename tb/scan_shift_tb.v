@@ -1,5 +1,5 @@
 // ============================================================================
-// scan_shift_tb.v : chain flush, key clear and port gates
+// scan_shift_tb.v : chain flush, key clear, key leak and port gates
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -13,7 +13,11 @@ module scan_shift_tb;
     localparam real SHIFT_HALF   = 5.0;
     localparam      CORE_RESET   = 8;
     localparam      FABRIC_RESET = 2;
-    localparam      CLEAR_WAIT   = 5;
+    // The scan interlock opens at the latest seven clk and five hclk cycles
+    // after test_mode rises (16.4 ns at the rated clocks): 20 clk cycles.
+    localparam      CLEAR_WAIT   = 20;
+    localparam      LEAK_WINDOW  = 40;
+    localparam      STREAM       = LEAK_WINDOW + MAX_LENGTH;
     localparam      PATTERN      = 64;
     localparam      FLUSH        = MAX_LENGTH + PATTERN;
     localparam      AHB_TIMEOUT  = 200;
@@ -28,15 +32,29 @@ module scan_shift_tb;
     // ------------------------------------------------------------------------
 
     // In shift one tester clock drives both clock ports, as the lockup
-    // latches between the domains expect.
+    // latches between the domains expect. The functional clocks start
+    // together, low, each time they are switched on, so that a sequence
+    // started after the switch sees the same clock phases each time.
     reg functional_clocks = 1'b1;
     reg shift_mode        = 1'b0;
     reg core_clock        = 1'b0;
     reg fabric_clock      = 1'b0;
     reg shift_clock       = 1'b0;
 
-    always #(CLK_HALF)   core_clock   = functional_clocks ? ~core_clock   : 1'b0;
-    always #(HCLK_HALF)  fabric_clock = functional_clocks ? ~fabric_clock : 1'b0;
+    always begin
+        wait (functional_clocks === 1'b1);
+        while (functional_clocks === 1'b1)
+            #(CLK_HALF) core_clock = functional_clocks ? ~core_clock : 1'b0;
+        core_clock = 1'b0;
+    end
+
+    always begin
+        wait (functional_clocks === 1'b1);
+        while (functional_clocks === 1'b1)
+            #(HCLK_HALF) fabric_clock = functional_clocks ? ~fabric_clock : 1'b0;
+        fabric_clock = 1'b0;
+    end
+
     always #(SHIFT_HALF) shift_clock  = shift_mode        ? ~shift_clock  : 1'b0;
 
     wire clk  = shift_mode ? shift_clock : core_clock;
@@ -330,6 +348,126 @@ module scan_shift_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Key leak runs
+    // ------------------------------------------------------------------------
+
+    // A leak run loads a key, leaves a KEY_HI write of the same value either
+    // cut by a fabric reset or in flight, raises scan_en and then test_mode
+    // with the functional clocks running, so that the chains shift from the
+    // moment the scan interlock opens, and records scan_out for LEAK_WINDOW
+    // clk cycles and then for MAX_LENGTH tester cycles. Every scan flop
+    // starts from a shift of zeros, so two runs differ only in the key value.
+    // With the clear applied everywhere before the interlock opens, the
+    // streams of a key of all ones and of all zeros are equal.
+    reg     [15:0] stream [0:1][0:STREAM-1];
+    reg     [31:0] leak_status;
+    reg            leak_error;
+    integer        step;
+    integer        leak_differ;
+    integer        leak_first;
+
+    task zero_chains;
+        begin
+            apply_resets;
+            enter_shift;
+            scan_in = 16'd0;
+            for (step = 0; step < MAX_LENGTH; step = step + 1) begin
+                @(posedge shift_clock);
+                @(negedge shift_clock);
+            end
+            leave_shift;
+        end
+    endtask
+
+    task record_window;
+        input integer run;
+        begin
+            @(negedge core_clock);
+            test_mode = 1'b1;
+            for (step = 0; step < LEAK_WINDOW; step = step + 1) begin
+                @(negedge core_clock);
+                stream[run][step] = scan_out;
+            end
+        end
+    endtask
+
+    task leak_run;
+        input integer run;
+        input [31:0]  value;
+        input         in_flight;
+        begin
+            zero_chains;
+            apply_resets;
+            ahb_transfer(1'b1, KEY_LO, value, leak_status, leak_error);
+            ahb_transfer(1'b1, KEY_HI, value, leak_status, leak_error);
+            if (!in_flight) begin
+                // The write is in its request state two hclk edges after its
+                // address phase; the fabric reset lasts three hclk cycles.
+                fork
+                    ahb_transfer(1'b1, KEY_HI, value, leak_status, leak_error);
+                    begin
+                        wait (ahb_hsel === 1'b1);
+                        repeat (3) @(negedge fabric_clock);
+                        hresetn = 1'b0;
+                        repeat (3) @(negedge fabric_clock);
+                        hresetn = 1'b1;
+                    end
+                join
+                repeat (8) @(negedge fabric_clock);
+                @(negedge core_clock);
+                scan_en = 1'b1;
+                #14;
+                record_window(run);
+            end else begin
+                @(negedge core_clock);
+                scan_en = 1'b1;
+                fork
+                    ahb_transfer(1'b1, KEY_HI, value, leak_status, leak_error);
+                    begin
+                        wait (ahb_hsel === 1'b1);
+                        repeat (2) @(negedge fabric_clock);
+                        record_window(run);
+                    end
+                join
+            end
+            functional_clocks = 1'b0;
+            #(4 * HCLK_HALF);
+            shift_mode = 1'b1;
+            for (step = 0; step < MAX_LENGTH; step = step + 1) begin
+                @(posedge shift_clock);
+                @(negedge shift_clock);
+                stream[run][LEAK_WINDOW + step] = scan_out;
+            end
+            leave_shift;
+        end
+    endtask
+
+    task leak_pair;
+        input         in_flight;
+        input [8*24:1] name;
+        begin
+            leak_run(0, 32'hFFFF_FFFF, in_flight);
+            leak_run(1, 32'h0000_0000, in_flight);
+            leak_differ = 0;
+            leak_first  = -1;
+            for (step = 0; step < STREAM; step = step + 1) begin
+                if (stream[0][step] !== stream[1][step]) begin
+                    leak_differ = leak_differ + 1;
+                    if (leak_first < 0)
+                        leak_first = step;
+                end
+            end
+            if (leak_differ != 0) begin
+                $sformat(line, "key bits reach scan_out with a KEY_HI write %0s (%0d of %0d samples differ, first %0d)",
+                         name, leak_differ, STREAM, leak_first);
+                fail(line);
+            end
+            $display("leak      KEY_HI write %0s: %0d of %0d scan_out samples depend on the key", name,
+                     leak_differ, STREAM);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
     // Test
     // ------------------------------------------------------------------------
 
@@ -396,8 +534,14 @@ module scan_shift_tb;
                 fail("key flops read out unknown");
             if (key_differ != 0)
                 fail("key flops keep key bits after test_mode");
-            $display("key       %0d flops, %0d unknown, %0d not cleared after %0d cycles of test_mode",
-                     KEY_COUNT, key_unknown, key_differ, CLEAR_WAIT);
+            $display("key       %0d flops (%0d of the held AHB write data), %0d unknown, %0d not cleared after %0d cycles of test_mode",
+                     KEY_COUNT, FABRIC_KEY_COUNT, key_unknown, key_differ, CLEAR_WAIT);
+
+            // Shifting from the moment the interlock opens must carry no key
+            // bit out, neither of a write cut by a fabric reset nor of one in
+            // flight when test_mode rises.
+            leak_pair(1'b0, "cut by a fabric reset");
+            leak_pair(1'b1, "in flight");
         end
 
         report_ports;

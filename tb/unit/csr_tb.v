@@ -49,6 +49,7 @@ module csr_tb;
     reg         test_mode;
     reg         scan_en;
     wire        test_clear;
+    wire        fabric_clear;
     wire        scan_enable_int;
 
     wire [63:0] key;
@@ -92,6 +93,7 @@ module csr_tb;
         .rst_n            (core_rst_n),
         .test_mode        (test_mode),
         .scan_en          (scan_en),
+        .fabric_clear     (fabric_clear),
         .test_clear       (test_clear),
         .scan_enable_int  (scan_enable_int)
     );
@@ -114,6 +116,7 @@ module csr_tb;
         .clk            (clk),
         .rst_n          (core_rst_n),
         .test_clear     (test_clear),
+        .clear_applied_seen (fabric_clear),
         .key            (key),
         .key_loaded     (key_loaded),
         .tree_ready     (tree_ready),
@@ -446,7 +449,8 @@ module csr_tb;
             write_ok(KEY_LO, $random(seed));
             write_ok(KEY_HI, $random(seed) | 1);
 
-            // A fabric reset cuts a KEY_HI write and leaves its data held
+            // A fabric reset cuts a KEY_HI write; the held data is cleared
+            // once the core can no longer take it
             fork
                 begin
                     ahb_access(1'b1, KEY_HI, 32'hA5A5_5A5A, WORD, bus_error, bus_data);
@@ -460,7 +464,7 @@ module csr_tb;
             join
             wait (fabric_rst_n === 1'b1);
             repeat (4) settle;
-            expect_equal(u_csr.write_data, 32'hA5A5_5A5A, "held write data after a fabric reset");
+            expect_equal(u_csr.write_data, 32'b0, "held write data after a fabric reset");
 
             // Test mode and scan enable rise together
             @(posedge hclk);
@@ -474,9 +478,12 @@ module csr_tb;
                 @(posedge clk);
                 if (scan_enable_int) begin
                     unlocked = 1'b1;
-                    if (clear_cycles != 2) begin
+                    // every copy of the clear, the fabric side's included,
+                    // has been applied before the first shift edge
+                    if (clear_cycles < 2 || u_csr.write_data !== 32'b0) begin
                         errors = errors + 1;
-                        $display("ERROR %0t scan enabled after %0d clear cycles", $time, clear_cycles);
+                        $display("ERROR %0t scan enabled after %0d clear cycles with held write data %h",
+                                 $time, clear_cycles, u_csr.write_data);
                     end
                 end else if (test_clear) begin
                     clear_cycles = clear_cycles + 1;
@@ -507,6 +514,111 @@ module csr_tb;
             #50;
             expect_equal(scan_enable_int, 1'b0, "scan_enable_int with scan_en alone");
             scan_en = 1'b0;
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Scan interlock against key data (interface specification, section 9)
+    // ------------------------------------------------------------------------
+
+    // When the internal scan enable first rises, every flop that the test
+    // clear covers holds its cleared value: the next edge of either clock
+    // shifts scan data in a scanned netlist. The check samples after the
+    // rising clk edge's updates, before the next hclk edge.
+    integer unlock_checks;
+    integer unlock_leaks;
+
+    always @(posedge scan_enable_int) begin
+        #1;
+        unlock_checks = unlock_checks + 1;
+        if (u_csr.write_data !== 32'b0 || key !== 64'b0 || u_csr.key_low !== 32'b0) begin
+            unlock_leaks = unlock_leaks + 1;
+            errors       = errors + 1;
+            $display("ERROR %0t scan enable rose with held write data %h, key %h, key low %h",
+                     $time, u_csr.write_data, key, u_csr.key_low);
+        end
+    end
+
+    // Waits up to limit clk cycles for the interlock to open
+    task wait_unlock;
+        input integer limit;
+        integer       waited;
+        begin
+            waited = 0;
+            while (scan_enable_int !== 1'b1 && waited < limit) begin
+                @(posedge clk);
+                #1;
+                waited = waited + 1;
+            end
+            if (scan_enable_int !== 1'b1) begin
+                errors = errors + 1;
+                $display("ERROR %0t scan interlock still closed %0d clk cycles after test_mode", $time, limit);
+            end
+        end
+    endtask
+
+    // Leaves test mode through a core reset and loads a key again
+    task leave_test_mode;
+        begin
+            test_mode = 1'b0;
+            scan_en   = 1'b0;
+            repeat (3) @(posedge clk);
+            core_reset_pulse(CORE_RESET_PS);
+            write_ok(KEY_LO, 32'h0BAD_F00D);
+            write_ok(KEY_HI, 32'h1234_5679);
+        end
+    endtask
+
+    integer inflight_offset;
+
+    task interlock_check;
+        begin
+            unlock_checks = 0;
+            // A KEY_HI write cut by a fabric reset, then test_mode with
+            // scan_en already high
+            fork
+                begin
+                    ahb_access(1'b1, KEY_HI, 32'hCAFE_F00D, WORD, bus_error, bus_data);
+                end
+                begin
+                    wait (u_csr.request === 1'b1);
+                    repeat (2) @(posedge hclk);
+                    #300;
+                    hresetn_raw = 1'b0;
+                    #4500;
+                    hresetn_raw = 1'b1;
+                end
+            join
+            wait (fabric_rst_n === 1'b1);
+            scan_en = 1'b1;
+            #14000;
+            test_mode = 1'b1;
+            wait_unlock(40);
+            leave_test_mode;
+
+            // A KEY_HI write in flight when test_mode rises, at each clk
+            // cycle of the access
+            for (inflight_offset = 0; inflight_offset < 12; inflight_offset = inflight_offset + 1) begin
+                fork
+                    begin
+                        ahb_access(1'b1, KEY_HI, 32'h5EC0_0DED ^ inflight_offset, WORD, bus_error, bus_data);
+                    end
+                    begin
+                        @(posedge hclk);
+                        repeat (inflight_offset) @(posedge clk);
+                        #200;
+                        scan_en   = 1'b1;
+                        test_mode = 1'b1;
+                    end
+                join
+                wait_unlock(40);
+                leave_test_mode;
+            end
+
+            if (unlock_checks != 13) begin
+                errors = errors + 1;
+                $display("ERROR %0t interlock opened %0d times in 13 cases", $time, unlock_checks);
+            end
         end
     endtask
 
@@ -719,7 +831,10 @@ module csr_tb;
         repeat (6) settle;
 
         register_walk;
+        unlock_checks        = 0;
+        unlock_leaks         = 0;
         test_clear_check;
+        interlock_check;
 
         step = 173 + {$random(seed)} % 50;
         for (kind = 0; kind < 3; kind = kind + 1) begin
@@ -733,8 +848,8 @@ module csr_tb;
         register_walk;
 
         if (errors == 0) begin
-            $display("PASS csr_tb: %0d reset trials, %0d cut accesses answered ERROR, %0d errors after a core reset, %0d initialization pulses",
-                     trials, cut_errors, late_errors, init_pulses);
+            $display("PASS csr_tb: %0d reset trials, %0d cut accesses answered ERROR, %0d errors after a core reset, %0d initialization pulses, %0d interlock openings with the clear applied",
+                     trials, cut_errors, late_errors, init_pulses, unlock_checks);
         end else begin
             $display("FAIL csr_tb: %0d errors", errors);
         end

@@ -302,8 +302,9 @@ the protocol models.
 
 | command | result |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutant checks, the flow through placement, the floorplan check and the early sign-off run |
+| `make ci` | the test command: unit benches, lock, design, bench, coverage and mutant checks, the flow through placement, the floorplan check and the early sign-off run |
 | `make bench` | every bench run on the RTL |
+| `make unit` | the unit benches of the lanes and of the register block with the scan interlock (seconds) |
 | `make model` | the Murphi protocol models (outside CI, several minutes) |
 | `make place` | synthesis, scan flops, floorplan, grid (with the stub ends and the tag macros' straps) and placement |
 | `make cts` | clock gate splitting, clock trees, macro clock drivers, clock gates moved to tree nets nearer the register arrival, `hclk` chain, setup and hold repair |
