@@ -113,6 +113,19 @@ proc is_flop {inst} {
     return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
 }
 
+# A flop that holds key data: the hash key, its lane copies, the staged low
+# half and loaded flag, and the held AHB write data. In functional mode a
+# chain's last flop drives its scan_out port, so no chain may end on one.
+proc key_flop {inst} {
+    set name [string map {\\ {}} [$inst getName]]
+    return [expr {[regexp {(^|\.)[a-z_]*key[a-z_]*(\[[0-9]+\])?(_reg)?$} $name]
+                  || [regexp {(^|\.)u_csr\.write_data\[[0-9]+\](_reg)?$} $name]}]
+}
+
+proc bad_chain_end {inst domain} {
+    return [expr {[sync_first_stage $inst $domain] || [key_flop $inst]}]
+}
+
 # First stage of a synchronizer: a flop of the mee_sync wrapper's first
 # stage, or any flop fed straight from another domain
 proc sync_first_stage {inst domain} {
@@ -310,13 +323,14 @@ proc scan_stitch {report_file} {
         set core   [lsearch -all -inline -index 3 -not $order hclk]
         set order  [concat $fabric $core]
 
-        # Never end on a synchronizer's first stage
+        # Never end on a synchronizer's first stage or on a flop that holds
+        # key data
         set end [expr {[llength $order] - 1}]
         set tail [lindex $order $end]
-        if {[sync_first_stage [lindex $tail 0] [lindex $tail 3]]} {
+        if {[bad_chain_end [lindex $tail 0] [lindex $tail 3]]} {
             for {set index [expr {$end - 1}]} {$index >= 0} {incr index -1} {
                 set other [lindex $order $index]
-                if {[lindex $other 3] eq [lindex $tail 3] && ![sync_first_stage [lindex $other 0] [lindex $other 3]]} {
+                if {[lindex $other 3] eq [lindex $tail 3] && ![bad_chain_end [lindex $other 0] [lindex $other 3]]} {
                     set order [lreplace $order $index $index $tail]
                     set order [lreplace $order $end $end $other]
                     break

@@ -446,6 +446,9 @@ module scan_shift_tb;
         input         in_flight;
         input [8*24:1] name;
         begin
+            // A shift of zeros ahead of the pair gives both runs the same
+            // history, macro contents included, up to their key values.
+            zero_chains;
             leak_run(0, 32'hFFFF_FFFF, in_flight);
             leak_run(1, 32'h0000_0000, in_flight);
             leak_differ = 0;
@@ -455,6 +458,9 @@ module scan_shift_tb;
                     leak_differ = leak_differ + 1;
                     if (leak_first < 0)
                         leak_first = step;
+                    if (leak_differ <= 12)
+                        $display("leak      sample %0d: scan_out %h with a key of ones, %h with zeros", step,
+                                 stream[0][step], stream[1][step]);
                 end
             end
             if (leak_differ != 0) begin
