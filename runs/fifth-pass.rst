@@ -409,3 +409,23 @@ ones. Routing every net again throws away the routes that the repair was made on
 round's default went back to routing the changed nets alone, with the box of `eco-8c` and the
 two scan pins that had each stopped an attempt with DRT-1231 routed again from the start
 (commit 019fdde).
+
+12. The last repair round and the changed-net routing (eco-10)
+==============================================================
+
+The last round (`make eco_last`, commit f767b3d) was probed in a scratch folder on `eco-9`'s
+routed database with 3 threads, its repair session alone (run `eco-last-probe-9`): 488 slow
+nets opened on extracted wires (354 buffers), `repair_design` 106 buffers and 19 resized
+(-198.6 ps), the sizing-only setup repair 1,131 resized (938 to another flavour) and 270 pin
+swaps, to -77.1 ps (TNS -15.5 ns) on placement estimates of the changed nets; hold repair
+1,750 buffers to +2.0 ps; 181,877 unchanged cells locked and a largest move of 21 um in
+legalization. It was not routed.
+
+`THREADS=12 make eco` with the flow of commit 019fdde (run `eco-10`) routed the changed nets
+of `eco-8`'s kept repaired database again with the box and the two listed pins. Its touched
+set equalled `eco-8c`'s (459 box nets, 10,482 nets, 6,952 wires destroyed), and its router
+repeated `eco-8c`'s counts for the ten iterations that were read (61904 4500 2635 256 146 127
+126 126 122 85). The machine that held the run and its databases was replaced before its end
+was read, so no result of `eco-10`, nor of the `eco_last` round that was to follow it, exists.
+The sixth pass (`runs/sixth-pass.rst`) starts again from synthesis for an RTL change, so these
+databases are not rebuilt.

@@ -82,3 +82,11 @@ eco-8b,make eco_resume on eco-8's repaired database (flow of commit 01b57f0: rou
 eco-8c,make eco_resume on eco-8's repaired database with ECO_REROUTE_BOX="205 170 216 190" (flow of commit 6f6c4e1): 459 more nets with a pin at the root store's high macro's east edge; 10482 nets; violations 61904 4500 2635 256 146 127 126 126 122 85 47 47 19 19 17 17 17 17 17 10 10 after twenty iterations; 10 left at that edge (8 on M6; 2 on M4); 0 antenna violations; extracted: setup -179.9 ps (TNS -48.4 ns) and hold -21.0 ps; no fill or sign-off,eco,-179.9,-48402.1,-21.0,,10,
 checks-final-r7-2,project's own checks on final-r7 from a scratch checkout of commit b353997: scan shift simulation SCAN PASS (16 chains of 1689 to 1690 flops flushed; 225 key flops clear after test_mode; 8 gated outputs held on 3444 shift edges); clock report CLOCKS PASS in func and shift at SS and FF,checks,,,,,,
 eco-9,make eco on eco-8's kept repaired database (its repair inputs hash as before) with the whole block routed again (flow of commit f767b3d; ECO_REROUTE_ALL=1): 174299 wires of 177842 nets destroyed; global route 26 min with 12 extra iterations and 359 overflow; detailed route 1 h 29 min (peak 36.3 GB); violations 77907 13918 11404 563 186 127 113 101 101 55 55 42 42 27 27 27 21 21 21 14 14 after twenty iterations; 14 left at the root store's high macro's east pin edge; 0 antenna violations; extracted: setup -324.5 ps (TNS -432.6 ns) and hold -56.2 ps; 1624 slew pins; no fill or sign-off,eco,-324.5,-432629.5,-56.2,359,14,
+eco-last-probe-9,eco-9 database; repair session of make eco_last alone (flow of commit f767b3d) in a scratch folder; 3 threads; 488 slow nets (354 buffers); repair_design 106 buffers and 19 resized (-198.6 ps); sizing-only setup repair 1131 resized (938 to another flavour) and 270 pin swaps; hold 1750 buffers; 181877 cells locked; largest move 21 um; not routed,eco,-77.1,-15500.0,2.0,,,
+eco-10,make eco on eco-8's kept repaired database (flow of commit 019fdde; changed nets with the box 205 170 216 190 and two listed pins); 10482 nets; violations 61904 4500 2635 256 146 127 126 126 122 85 after iterations 0 to 9 as in eco-8c; no result: the machine was replaced before the run's end was read,eco,,,,,,
+synth-11,RTL with the test-mode clear acknowledged from hclk and the held write data cleared by a fabric reset that cuts its access; synthesis script of commit c7cfea7; empty build folder; 140536 cells; 35263.4 um2 with macros,synth,,,,,,35263
+place-10,netlist of synth-11; flow of commit 4dbe17e (floorplan and placement as place-9); 12 threads; chain 7 ended on u_csr.key_low[28]_reg,place,-56.7,-1300.1,12.9,,,39427
+scan-place-10,project's scan shift simulation (commit 4dbe17e) on a netlist written from place-10's database: 16 chains flushed; 257 key flops (32 held write data) clear; leak runs failed: scan_out[7] showed u_csr.key_low[28] in functional mode (2 samples a pair) and the first pair's history differed (255 samples of chain 3),checks,,,,,,
+place-11,netlist of synth-11; flow of commit 166f576 (no chain ends on a key flop); 12 threads; 164292 cells; 0.9% SLVT; chain 7 ends on g_lane[1].u_lane.accumulator[57]_reg,place,-56.7,-1300.1,12.9,,,39427
+scan-place-11,project's scan shift simulation (commit 166f576) on a netlist written from place-11's database: SCAN PASS; 16 chains of 1690 or 1691 flops flushed; 257 key flops (32 held write data) clear; leak runs 0 of 1731 samples differ in both pairs; broken copy and held-key copy rejected (held-key copy fails the leak runs too),checks,,,,,,
+cts-12,place-11 database; flow of commit 166f576; 120 clock gates split into 609; 18 moved; hclk chain of 12 BUFx4 (mean register arrival 449.2 ps; clk 441.3 ps); 6891 hold buffers; worst setup sch_req_addr[13] to u_front.own_lock[9]_reg; 12 threads,cts,-85.9,-18211.1,0.9,,,

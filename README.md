@@ -25,7 +25,7 @@ replaced. Its verdict is SIGNOFF FAIL only because four
 pending rows had become stale (crossings, routing, goals and record passed); the checks left
 open are slack, electrical, clocks, drc, ir, rtl and gatesim.
 
-The third pass (`runs/third-pass.rst`) takes the current RTL (commit aebd153) with the flow of
+The third pass (`runs/third-pass.rst`) takes the RTL of commit aebd153 with the flow of
 commits a6350cb, 815606e and ef12af2 through runs `synth-9`, `place-7`, `cts-9`, `groute-8` and
 `route-4` (12 router violations at the root store's east macro, -317.3 ps on extracted wires at
 SS); its ECO round (`eco-3`) repaired setup to -48.8 ps on estimates, and its routing was
@@ -44,9 +44,16 @@ violations (shorts on M6 at the turned macro's pin edge, against 15) and -318.0 
 wires at SS; no ECO round, fill or sign-off has run on it. The current flow's detailed route
 of `groute-10b` (`route-7`, commit c6c719a) leaves no router violation and no antenna
 violation, and -334.2 ps (TNS -281.1 ns) and hold -38.0 ps on extracted wires at SS; sign-off's
-`lvs` passes on its final database (`final-r7`, run `signoff-route-7-lvs`). Bench, mutant and
-coverage figures come from the current RTL and bench (commit 786d92d). No figure here is
-signed off.
+`lvs` passes on its final database (`final-r7`, run `signoff-route-7-lvs`).
+
+Every layout figure above and in the table comes from netlists of the RTL of commit aebd153,
+which lacks the RTL changes of commits e73d863 and 4dbe17e. The sixth pass
+(`runs/sixth-pass.rst`) lays out the current RTL (commit 4dbe17e, synthesis `synth-11`: 140,536
+cells) with the scan stitch of commit 166f576: placed (`place-11`, -56.7 ps on estimates) and
+through the clock tree (`cts-12`, -85.9 ps, hold +0.9 ps); its global route was running and
+nothing of it is routed, so the current RTL has no routed layout, GDS or sign-off run. Bench,
+four-state, mutant and coverage figures come from the current RTL and bench (commit 4dbe17e).
+No figure here is signed off.
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -58,14 +65,14 @@ signed off.
 | size | about 50,000 cells; sign-off bar 150,000 cells | 141,381 cells, 27,062 flops, 14 macros (`synth-8`, sign-off `size` PASS on the second pass); 140,653 cells from the current RTL (`synth-9`); 165,059 placed cells (`place-6`), 165,391 (`place-7`) | bar met; planned size missed |
 | outline | 1.5 to 1, 52% starting utilization | die 340.20 x 226.80 um, core 331.56 x 218.16 um, frozen; 52.4% at the floorplan and 54.5% placed in the second pass | met |
 | SLVT share | at most 25% of cells | 1.62% of 172,320 cells in `route-5u`'s final database, 1.77% of 171,736 in the second pass's (project's check) | met |
-| scan | 16 chains within 10% | fourth pass, `route-5u`'s final netlist: 16 chains of 1,689 to 1,690 flops flushed, key clear, eight gated outputs held on 3,444 shift edges, broken and held-key copies rejected (`checks-route-5u`), and sign-off's `gatesim` passes all 24 items on that netlist (`signoff-route-5u-whole`); third pass, netlist of the tree stage (`cts-8`): 16 chains of 1,689 to 1,690 flops flushed by the project's shift simulation, the 225 key flops read as zero after `test_mode`, and the eight gated port outputs held on all 3,444 shift edges; copies with a broken chain and with a held key rejected. The second pass's final netlist (1,690 to 1,691 flops) fails the port test on all eight outputs. Sign-off's `gatesim` passes all 24 items on the `cts-9` netlist with the bench of commit 786d92d (scratch configuration, `gatesim-cts9-probe`) | met on the tree-stage netlist |
+| scan | 16 chains within 10% | sixth pass, a netlist written from `place-11`'s database (run `scan-place-11`, commit 166f576): 16 chains of 1,690 or 1,691 flops flushed, 257 key flops (32 of them the held AHB write data) clear after `test_mode`, no `scan_out` sample dependent on the key in the leak runs (a key write cut by a fabric reset, and one in flight, with the chains shifting from the interlock's opening), eight gated outputs held on 3,446 shift edges, broken and held-key copies rejected; on `place-10`'s netlist chain 7 ended on `u_csr.key_low[28]_reg`, which drove `scan_out[7]` in functional mode, and the leak runs failed; fourth pass, `route-5u`'s final netlist: 16 chains of 1,689 to 1,690 flops flushed, key clear, eight gated outputs held on 3,444 shift edges, broken and held-key copies rejected (`checks-route-5u`), and sign-off's `gatesim` passes all 24 items on that netlist (`signoff-route-5u-whole`); third pass, netlist of the tree stage (`cts-8`): 16 chains of 1,689 to 1,690 flops flushed by the project's shift simulation, the 225 key flops read as zero after `test_mode`, and the eight gated port outputs held on all 3,444 shift edges; copies with a broken chain and with a held key rejected. The second pass's final netlist (1,690 to 1,691 flops) fails the port test on all eight outputs. Sign-off's `gatesim` passes all 24 items on the `cts-9` netlist with the bench of commit 786d92d (scratch configuration, `gatesim-cts9-probe`) | met on the tree-stage netlist |
 | static IR drop | at most 3% per rail | fourth pass's floorplan with the tag macros' straps, on `route-5u`'s final database: VDD 2.07% (14.5 mV), VSS 1.38%, at bank 1's tag macro (sign-off `ir`, whole run `signoff-route-5u-whole` and `--only` probe `signoff-route-5u-probe`); VDD 3.43% (24 mV) at bank 1's tag macro on the first two passes (sign-off `ir`); 2.07% with the ECO round's straps over the tag macros added to the second pass's final database (sign-off's drop script rerun in a scratch folder, `ir-tag-straps-probe`, not sign-off) | met on `route-5u`, not signed off |
 | global route | no overflow | fifth pass, root store's high macro turned: 234 (`groute-10`: M4 117, M2 59, M6 47), and 51 against 245 on the placed databases (`gr-probe-rootmy`, `gr-probe-base`); fourth pass 781 (`groute-9`: M4 332, M6 294, M2 131); third pass 805 (`groute-8`: M4 417, M6 253, M2 116), 864 from `cts-8` (`groute-6a`); second pass 539 (`groute-5`: M4 294, M6 130, M2 100), 533 with resistance-aware layer choice (trial); first pass 1,018 | missed |
 | detailed route, DRC, LVS | clean | fifth pass, current flow (`route-7`): no router violation after 12 iterations, no antenna violation, and sign-off's `lvs` passes on its final database (`signoff-route-7-lvs`); sign-off's `routing` and `drc` have not judged it; fourth pass's unrepaired global route (`route-5u`): 15 router violations after 20 iterations, at the same macro edge as `route-4`; on its final database sign-off's `drc` finds no judged marker on the 161 of 805 windows it reads and `lvs` finds 4 shorts at that edge (whole run `signoff-route-5u-whole`); the fifth pass turns that macro and has not been routed; third pass: 12 router violations after 20 iterations (`route-4`), all at the root store's east macro; second pass: no router violation after 13 iterations (`route-3`); sign-off's `routing` and `lvs` pass; `drc` finds 4 markers of V7.M7.EN.1 at y = 6.75 um on the 161 of 805 windows it reads; first pass: 7 router violations, `drc` V7.M7.EN.1 (100 markers), `lvs` 3 shorts | router clean and LVS met on `route-7`; router and LVS missed on `route-5u` at one macro edge; DRC met on the windows read on `route-5u`; not signed off |
 | reserved M7 tracks | no block wire, pin or supply shape | 27,400 M7 shapes of `route-5u`'s final database clear (project's check); 23,999 M7 shapes of the second pass's final database clear of the 1,772 reserved tracks (project's check) | met |
 | clock tree, SS | skew and insertion written down | fourth pass, `route-5u`'s final database, extracted: `clk` 444.2 to 570.8 ps over 26,976 sinks, skew 126.6 ps; `hclk` 432.4 to 454.4 ps (project's clock report); second pass, routed and extracted: `clk` 462.3 to 576.0 ps over 26,976 sinks, skew 113.8 ps (first pass 152.1 ps); `hclk` 134.8 to 137.6 ps before an ECO chain (project's clock report); sign-off `clocks` on `route-7`'s final database (`signoff-route-7-timing`): port skew 49.4 ps against 45.45 ps (62 of 3,524 port registers) and clock slew 70.7 ps at TT against 60 ps (11 of 27,064 pins); on `route-5u`: port skew 69.5 ps against 45.45 ps (2 of 3,524 port registers, `mdc_rd_data[292]`) and clock slew 103.4 ps at TT against 60 ps (35 of 27,064 pins); on the second pass: port skew 46.1 ps against 45.45 ps (1 of 3,525 port registers) and clock slew 118.1 ps at TT against 60 ps (50 of 27,064 pins) | written down; sign-off `clocks` open |
-| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | met |
-| coverage | 90% of lines and branches | 99.04% of lines, 98.77% of branches | met |
+| mutants | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 (sign-off `mutants`, commit 4dbe17e) | met |
+| coverage | 90% of lines and branches | 99.05% of lines, 98.68% of branches (sign-off `coverage`, commit 4dbe17e) | met |
 
 ## State
 
@@ -85,15 +92,19 @@ RTL freeze: the RTL was frozen at commit 765a59c, whose synthesis at `HASH_LANES
 140,830 cells, 21,743.8 um2 of standard cells, 204.5 um2 of taps and 15,833.4 um2 of macros.
 The outline that this gives at 52% starting utilization and 1.5 to 1 is fixed from then on: a
 die of 340.20 x 226.80 um (77,157.4 um2) and a core of 331.56 x 218.16 um (72,333.1 um2).
-Since then the RTL has changed twice, each time for a failing check. Commit a0148ba gave the
+Since then the RTL has changed three times, each time for a failing check. Commit a0148ba gave the
 core reset synchronizer a second stage ahead of its per-unit copies (`crossings`,
 reset/rst_n) and gated the clk-domain port valids and readies with the test clear (`gatesim`,
 final/test=csr). Commit e73d863 makes an initialization hold the root store, so that every
 walk under way is discarded and none starts until the initialization's last write is accepted
 (bench `test=walks`, a walk across `INIT_CMD` that filled the old tree; specification 4.7).
-The synthesis script keeps don't-care state since commit c7cfea7 for the `rtl` check. The RTL
-of commit a0148ba synthesizes to 141,381 cells and starts at 52.4% in the frozen outline; the
-current RTL gives 141,616 cells.
+Commit 4dbe17e makes the scan interlock wait for the register block's `hclk` copy of the test
+clear on the held AHB write data, and makes a fabric reset clear the write data of an access
+that it cuts (register block unit bench: the interlock opened with a key half held after a key
+write cut by a fabric reset or in flight; specification 8.4). The synthesis script keeps
+don't-care state since commit c7cfea7 for the `rtl` check. The RTL of commit a0148ba
+synthesizes to 141,381 cells and starts at 52.4% in the frozen outline; the current RTL gives
+140,536 cells (`synth-11`) and starts at 52.3%.
 
 Open: both earlier passes reached a routed database, fill and GDS. The first pass was judged
 by the whole sign-off in both modes, which never ended its routing, levels, goals and record
@@ -141,7 +152,16 @@ without a database (section 10). A probe that also routes again every net with a
 root store's high macro's east edge (`eco-8c`, commit 6f6c4e1) ended its twenty iterations
 with 10 router violations, all at that edge, and reads -179.9 ps (TNS -48.4 ns) and hold
 -21.0 ps on its extracted wires; no fill or sign-off has run on it. On `final-r7` the
-project's scan shift simulation and clock report pass. `make signoff` has not run from a clean checkout: its stages take about ten
+project's scan shift simulation and clock report pass. All of these databases were lost when
+the machine that held them was replaced; `eco-10`, a repeat of `eco-8c`'s routing, ended
+there unread. They are of the RTL of commit aebd153, so none of them carries the RTL of
+commits e73d863 and 4dbe17e. The sixth pass (`runs/sixth-pass.rst`) lays out the current RTL
+from synthesis with the scan stitch of commit 166f576, which ends no chain on a key flop: it
+is placed (`place-11`, -56.7 ps on placement estimates), its netlist passes the scan shift
+simulation with the new leak runs, and its tree stage (`cts-12`) reads -85.9 ps and hold +0.9
+ps; its global route, detailed route, ECO round, fill, GDS and sign-off have not run to an end.
+Sign-off's `rtl`, `equiv`, `gatesim` and `crossings` therefore have no final netlist of the
+current RTL to judge, and the acknowledge's crossing entry is unjudged. `make signoff` has not run from a clean checkout: its stages take about ten
 hours in all here (detailed routing about 2.5 hours and a whole sign-off run about 5.5 hours),
 and it has not been run end to end. The block is not signed off.
 
@@ -156,7 +176,7 @@ Known weaknesses, found by tests, probes or reading, and not yet mended:
   flight at a time.
 - The test-mode clear leaves the data of the walk-slot buffers in place and clears their valid
   state; the data is counter and MAC data that DRAM holds in the clear.
-- Mutants 2, 14 and 27 of the all-module draw survive, as does control mutant 95
+- Mutants 2, 10, 14 and 27 of the all-module draw survive (commit 4dbe17e), as does control mutant 95
   (`locked_lookup_window` with its `S_WAIT_XB` term stuck at 1), which is equivalent: the
   sequencer has one crossbar request at a time and waits in `S_WAIT_XB` until its reply, so the
   term is true whenever a reply arrives. Mutant 2 (root store minor select of slot 33) acts only on root-store increments granted
@@ -165,7 +185,10 @@ Known weaknesses, found by tests, probes or reading, and not yet mended:
   no fill takes place during a chain. Mutant 14 (one test-clear copy missing from the scan
   interlock) keeps the internal scan enable low, which only a netlist scan shift shows. A
   probe build with each mutant switched on gave the same checksum of every output port on
-  every edge in all 12 bench runs.
+  every edge in all 12 bench runs. Mutant 10 (the register block's acknowledge of the
+  applied test clear stuck at 0) also keeps the interlock closed; the sign-off bench may not
+  reach inside the design, and the register block's unit bench (`make unit`) fails on it
+  with the interlock still closed 40 cycles after `test_mode`.
 - Word 0 of each lane's staging array in `mee_front_lanes` is never written, because that word
   goes straight to the lane. Since commit aebd153 a step reads zero at pointer 0, a value that
   never occurs in a step, instead of that word, for sign-off's `rtl` check, which on the second
