@@ -90,3 +90,5 @@ scan-place-10,project's scan shift simulation (commit 4dbe17e) on a netlist writ
 place-11,netlist of synth-11; flow of commit 166f576 (no chain ends on a key flop); 12 threads; 164292 cells; 0.9% SLVT; chain 7 ends on g_lane[1].u_lane.accumulator[57]_reg,place,-56.7,-1300.1,12.9,,,39427
 scan-place-11,project's scan shift simulation (commit 166f576) on a netlist written from place-11's database: SCAN PASS; 16 chains of 1690 or 1691 flops flushed; 257 key flops (32 held write data) clear; leak runs 0 of 1731 samples differ in both pairs; broken copy and held-key copy rejected (held-key copy fails the leak runs too),checks,,,,,,
 cts-12,place-11 database; flow of commit 166f576; 120 clock gates split into 609; 18 moved; hclk chain of 12 BUFx4 (mean register arrival 449.2 ps; clk 441.3 ps); 6891 hold buffers; worst setup sch_req_addr[13] to u_front.own_lock[9]_reg; 12 threads,cts,-85.9,-18211.1,0.9,,,
+groute-11,cts-12 database; flow of commit 166f576; 12 extra iterations (326 overflow: M4 191; M2 80; M6 47); 3093303 um; setup on global-route parasitics -336.0 ps (4719 endpoints; TNS -352.7 ns); bounded repair 134 buffers and 812 resized (615 to another flavour); 398 slow nets (380 buffers in 305 nets); after the incremental route worst path bank 0's high data macro to u_xbar.bank_block[113]_reg; 12 threads,groute,-210.3,-174678.1,-56.5,326,,
+route-8,groute-11 database; THREADS=12 (flow of commit 166f576); stopped for the session's time in the detailed router's first iteration at 60% of it (36884 violations counted so far; 24.8 GB); no database,route,,,,,,

@@ -16,6 +16,8 @@ run          stage                                        WNS (ps)   TNS (ns)   
 place-10     placement, ideal clocks (stitch of 4dbe17e)  -56.7      -1.30       +12.9      -
 place-11     placement, ideal clocks (stitch of 166f576)  -56.7      -1.30       +12.9      -
 cts-12       clock tree, gate taps, hclk chain, repair    -85.9      -18.21      +0.9       -
+groute-11    global route, global-route parasitics        -336.0     -352.70     -          326
+groute-11    setup repair, slow nets, incremental route   -210.3     -174.68     -56.5      -
 ============ ============================================ ========== =========== ========== ========
 
 1. Synthesis
@@ -89,10 +91,31 @@ Setup repair left -85.9 ps (TNS -18.21 ns; `cts-11` -82.1 ps, -16.52 ns) and hol
 `sch_req_addr[13]` to `u_front.own_lock[9]_reg` (-85.9 ps) and `md_cmd_ready` to
 `u_md.cmd_space_reg` (-85.6 ps).
 
-5. Not run
+5. Global route
+===============
+
+The global route with twelve extra iterations (`groute-11`) left 326 overflow (M4 191, M2 80,
+M6 47, M5 5, M3 2, M7 1) and 3,093,303 um of wire, against 234 in `groute-10`. On its
+parasitics WNS is -336.0 ps with 4,719 failing endpoints (TNS -352.7 ns; `groute-10`
+-423.8 ps). The bounded setup repair (300 iterations) inserted 134 buffers and resized 812
+cells (615 to another flavour), the slow nets on placement estimates took 380 buffers in 305
+nets, and after the incremental route the stage reads::
+
+    worst slack max -210.3
+    tns max -174678.1
+    worst slack min -56.5
+
+against -277.6 ps (TNS -181.5 ns) in `groute-10b`. The worst path starts at bank 0's high data
+macro and ends at the crossbar's `u_xbar.bank_block[113]_reg` (-210.3 ps); the next ones end at
+bank 0's dirty flops (-174.3 ps). The stage's electrical report lists slew misses up to
+740.7 ps at `place34546/A` against 320 ps. The picture is `runs/sixth/groute.png`.
+
+6. Not run
 ==========
 
-The global route stage was under way when this record was written (see the README for its
-state). Detailed routing, the ECO round, fill, GDS, the sign-off run and the project's checks
-on a final database of this RTL have not been run; the layout figures of the README's other
-rows come from the fifth pass, whose netlist is of the RTL of commit aebd153.
+The detailed route (`route-8`) started from `groute-11` and was stopped for the session's time
+in its first iteration, 60% through it with 36,884 violations counted (24.8 GB), without a
+database. Detailed routing, the ECO round, fill, GDS, the
+sign-off run and the project's checks on a final database of this RTL have not been run; the
+layout figures of the README's other rows come from the fifth pass, whose netlist is of the
+RTL of commit aebd153.

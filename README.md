@@ -50,14 +50,15 @@ Every layout figure above and in the table comes from netlists of the RTL of com
 which lacks the RTL changes of commits e73d863 and 4dbe17e. The sixth pass
 (`runs/sixth-pass.rst`) lays out the current RTL (commit 4dbe17e, synthesis `synth-11`: 140,536
 cells) with the scan stitch of commit 166f576: placed (`place-11`, -56.7 ps on estimates) and
-through the clock tree (`cts-12`, -85.9 ps, hold +0.9 ps); its global route was running and
-nothing of it is routed, so the current RTL has no routed layout, GDS or sign-off run. Bench,
+through the clock tree (`cts-12`, -85.9 ps, hold +0.9 ps) and global routing (`groute-11`, 326
+overflow, -210.3 ps after repair); its detailed route was stopped in the first iteration for
+the session's time, so the current RTL has no routed layout, GDS or sign-off run. Bench,
 four-state, mutant and coverage figures come from the current RTL and bench (commit 4dbe17e).
 No figure here is signed off.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 27 ps uncertainty | 0.909 ns, setup met | fifth pass, current flow, `route-7`'s final database with no repair after routing (sign-off `slack`, run `signoff-route-7-timing`): `func` SS WNS -334.2 ps, 5,200 of 57,543 endpoints (TNS -280.4 ns), TT -134.6 ps, FF -36.9 ps, output setup -34.5 ps at `md_wd_valid`; the ECO round's repair on its extracted wires reached -65.4 ps (TNS -5.6 ns) with changed nets on placement estimates (`eco-7`) and -55.9 ps (TNS -3.4 ns) with clock-tree buffers sized up (`eco-8`, commit 9516728), its routing not yet ended in either; fourth pass's unrepaired route (`route-5u`), whole sign-off run: `func` SS WNS -601.4 ps, 6,726 of 57,543 endpoints (TNS -673.3 ns), TT -376.7 ps, FF -243.6 ps, output setup -217.8 ps at `md_wd_valid` (sign-off `slack`); fifth pass -82.1 ps after the tree (`cts-11`), -423.8 ps at global route and -269.4 ps after setup repair, slow nets and the incremental route (`groute-10`), not routed; second pass, sign-off's `func` SS timing on the routed block: WNS -573.6 ps with 7,659 of 57,787 endpoints failing (TNS -561.4 ns), -358.3 ps at TT and -246.5 ps at FF (sign-off `slack`), against -48.3 ps placed, -85.5 ps after the tree and -412.1 ps at global route; a repair-only ECO probe on its extracted wires reached -53.8 ps (TNS -10.9 ns) before routing its changes (`eco-2-probe`); fourth pass -141.2 ps after the tree (`cts-10`), -639.0 ps at global route and -260.6 ps after setup repair, slow nets and the incremental route (`groute-9`), not routed; third pass -83.9 ps after the tree (`cts-9`), -480.0 ps at global route and -258.5 ps after setup repair on global-route parasitics and the incremental route (`groute-8`), -317.3 ps routed and extracted (`route-4`, TNS -827.9 ns), -48.8 ps after the ECO round's repair sessions with changed nets estimated (`eco-3`, routing not ended); the ECO round's repair sessions took the second pass's routed database to -31.8 ps with changed nets estimated (`eco-trial-8`, not routed); first pass -516.2 ps at SS, -268.7 ps at TT, -135.6 ps at FF | missed |
+| core clock at SS, 5% OCV, 27 ps uncertainty | 0.909 ns, setup met | sixth pass, current RTL: -56.7 ps placed (`place-11`), -85.9 ps after the tree (`cts-12`), -336.0 ps at global route and -210.3 ps (TNS -174.7 ns, hold -56.5 ps) after setup repair, slow nets and the incremental route (`groute-11`), not routed; fifth pass, current flow, `route-7`'s final database with no repair after routing (sign-off `slack`, run `signoff-route-7-timing`): `func` SS WNS -334.2 ps, 5,200 of 57,543 endpoints (TNS -280.4 ns), TT -134.6 ps, FF -36.9 ps, output setup -34.5 ps at `md_wd_valid`; the ECO round's repair on its extracted wires reached -65.4 ps (TNS -5.6 ns) with changed nets on placement estimates (`eco-7`) and -55.9 ps (TNS -3.4 ns) with clock-tree buffers sized up (`eco-8`, commit 9516728), its routing not yet ended in either; fourth pass's unrepaired route (`route-5u`), whole sign-off run: `func` SS WNS -601.4 ps, 6,726 of 57,543 endpoints (TNS -673.3 ns), TT -376.7 ps, FF -243.6 ps, output setup -217.8 ps at `md_wd_valid` (sign-off `slack`); fifth pass -82.1 ps after the tree (`cts-11`), -423.8 ps at global route and -269.4 ps after setup repair, slow nets and the incremental route (`groute-10`), not routed; second pass, sign-off's `func` SS timing on the routed block: WNS -573.6 ps with 7,659 of 57,787 endpoints failing (TNS -561.4 ns), -358.3 ps at TT and -246.5 ps at FF (sign-off `slack`), against -48.3 ps placed, -85.5 ps after the tree and -412.1 ps at global route; a repair-only ECO probe on its extracted wires reached -53.8 ps (TNS -10.9 ns) before routing its changes (`eco-2-probe`); fourth pass -141.2 ps after the tree (`cts-10`), -639.0 ps at global route and -260.6 ps after setup repair, slow nets and the incremental route (`groute-9`), not routed; third pass -83.9 ps after the tree (`cts-9`), -480.0 ps at global route and -258.5 ps after setup repair on global-route parasitics and the incremental route (`groute-8`), -317.3 ps routed and extracted (`route-4`, TNS -827.9 ns), -48.8 ps after the ECO round's repair sessions with changed nets estimated (`eco-3`, routing not ended); the ECO round's repair sessions took the second pass's routed database to -31.8 ps with changed nets estimated (`eco-trial-8`, not routed); first pass -516.2 ps at SS, -268.7 ps at TT, -135.6 ps at FF | missed |
 | fabric clock | 2.0 ns | worst `hclk` setup slack +301.6 ps at SS on the second pass's routed block, +289.1 ps on the first (sign-off's `func` SS reports) | met, not signed off |
 | hold at FF | met | fifth pass, `route-7`'s final database (sign-off `slack`, `signoff-route-7-timing`): `func` FF -47.8 ps, 1,680 endpoints (-12.8 ns), `shift` FF -47.8 ps, 1,733 endpoints; the ECO round's hold repair reached +2.0 ps in both modes before routing (`eco-7`, `eco-8`); fourth pass's unrepaired route (`route-5u`, sign-off `slack`): `func` FF -46.3 ps, 2,460 endpoints (-23.5 ns), `shift` FF -49.6 ps, 2,576 endpoints; third pass, ECO round's repair sessions with changed nets estimated (`eco-3`): `func` -75.9 ps left at one bank register (RSZ-0064), `shift` +2.0 ps; second pass: `func` FF -71.5 ps, 1,729 endpoints (-28.9 ns); `shift` FF -203.0 ps, 1,932 endpoints (-54.9 ns), from `hclk` to `clk` flops; first pass `func` FF -65.9 ps and `shift` FF -270.8 ps | missed |
 | throughput of reads, `HASH_LANES` = 2 | at most 8 cycles a line per lane (one line every 4 cycles, 17.6 GB/s), writes not rated | 2040 x 2 / 511 = 7.98 (`test=workload`) | met on RTL |
@@ -67,7 +68,7 @@ No figure here is signed off.
 | SLVT share | at most 25% of cells | 1.62% of 172,320 cells in `route-5u`'s final database, 1.77% of 171,736 in the second pass's (project's check) | met |
 | scan | 16 chains within 10% | sixth pass, a netlist written from `place-11`'s database (run `scan-place-11`, commit 166f576): 16 chains of 1,690 or 1,691 flops flushed, 257 key flops (32 of them the held AHB write data) clear after `test_mode`, no `scan_out` sample dependent on the key in the leak runs (a key write cut by a fabric reset, and one in flight, with the chains shifting from the interlock's opening), eight gated outputs held on 3,446 shift edges, broken and held-key copies rejected; on `place-10`'s netlist chain 7 ended on `u_csr.key_low[28]_reg`, which drove `scan_out[7]` in functional mode, and the leak runs failed; fourth pass, `route-5u`'s final netlist: 16 chains of 1,689 to 1,690 flops flushed, key clear, eight gated outputs held on 3,444 shift edges, broken and held-key copies rejected (`checks-route-5u`), and sign-off's `gatesim` passes all 24 items on that netlist (`signoff-route-5u-whole`); third pass, netlist of the tree stage (`cts-8`): 16 chains of 1,689 to 1,690 flops flushed by the project's shift simulation, the 225 key flops read as zero after `test_mode`, and the eight gated port outputs held on all 3,444 shift edges; copies with a broken chain and with a held key rejected. The second pass's final netlist (1,690 to 1,691 flops) fails the port test on all eight outputs. Sign-off's `gatesim` passes all 24 items on the `cts-9` netlist with the bench of commit 786d92d (scratch configuration, `gatesim-cts9-probe`) | met on the tree-stage netlist |
 | static IR drop | at most 3% per rail | fourth pass's floorplan with the tag macros' straps, on `route-5u`'s final database: VDD 2.07% (14.5 mV), VSS 1.38%, at bank 1's tag macro (sign-off `ir`, whole run `signoff-route-5u-whole` and `--only` probe `signoff-route-5u-probe`); VDD 3.43% (24 mV) at bank 1's tag macro on the first two passes (sign-off `ir`); 2.07% with the ECO round's straps over the tag macros added to the second pass's final database (sign-off's drop script rerun in a scratch folder, `ir-tag-straps-probe`, not sign-off) | met on `route-5u`, not signed off |
-| global route | no overflow | fifth pass, root store's high macro turned: 234 (`groute-10`: M4 117, M2 59, M6 47), and 51 against 245 on the placed databases (`gr-probe-rootmy`, `gr-probe-base`); fourth pass 781 (`groute-9`: M4 332, M6 294, M2 131); third pass 805 (`groute-8`: M4 417, M6 253, M2 116), 864 from `cts-8` (`groute-6a`); second pass 539 (`groute-5`: M4 294, M6 130, M2 100), 533 with resistance-aware layer choice (trial); first pass 1,018 | missed |
+| global route | no overflow | sixth pass 326 (`groute-11`: M4 191, M2 80, M6 47); fifth pass, root store's high macro turned: 234 (`groute-10`: M4 117, M2 59, M6 47), and 51 against 245 on the placed databases (`gr-probe-rootmy`, `gr-probe-base`); fourth pass 781 (`groute-9`: M4 332, M6 294, M2 131); third pass 805 (`groute-8`: M4 417, M6 253, M2 116), 864 from `cts-8` (`groute-6a`); second pass 539 (`groute-5`: M4 294, M6 130, M2 100), 533 with resistance-aware layer choice (trial); first pass 1,018 | missed |
 | detailed route, DRC, LVS | clean | fifth pass, current flow (`route-7`): no router violation after 12 iterations, no antenna violation, and sign-off's `lvs` passes on its final database (`signoff-route-7-lvs`); sign-off's `routing` and `drc` have not judged it; fourth pass's unrepaired global route (`route-5u`): 15 router violations after 20 iterations, at the same macro edge as `route-4`; on its final database sign-off's `drc` finds no judged marker on the 161 of 805 windows it reads and `lvs` finds 4 shorts at that edge (whole run `signoff-route-5u-whole`); the fifth pass turns that macro and has not been routed; third pass: 12 router violations after 20 iterations (`route-4`), all at the root store's east macro; second pass: no router violation after 13 iterations (`route-3`); sign-off's `routing` and `lvs` pass; `drc` finds 4 markers of V7.M7.EN.1 at y = 6.75 um on the 161 of 805 windows it reads; first pass: 7 router violations, `drc` V7.M7.EN.1 (100 markers), `lvs` 3 shorts | router clean and LVS met on `route-7`; router and LVS missed on `route-5u` at one macro edge; DRC met on the windows read on `route-5u`; not signed off |
 | reserved M7 tracks | no block wire, pin or supply shape | 27,400 M7 shapes of `route-5u`'s final database clear (project's check); 23,999 M7 shapes of the second pass's final database clear of the 1,772 reserved tracks (project's check) | met |
 | clock tree, SS | skew and insertion written down | fourth pass, `route-5u`'s final database, extracted: `clk` 444.2 to 570.8 ps over 26,976 sinks, skew 126.6 ps; `hclk` 432.4 to 454.4 ps (project's clock report); second pass, routed and extracted: `clk` 462.3 to 576.0 ps over 26,976 sinks, skew 113.8 ps (first pass 152.1 ps); `hclk` 134.8 to 137.6 ps before an ECO chain (project's clock report); sign-off `clocks` on `route-7`'s final database (`signoff-route-7-timing`): port skew 49.4 ps against 45.45 ps (62 of 3,524 port registers) and clock slew 70.7 ps at TT against 60 ps (11 of 27,064 pins); on `route-5u`: port skew 69.5 ps against 45.45 ps (2 of 3,524 port registers, `mdc_rd_data[292]`) and clock slew 103.4 ps at TT against 60 ps (35 of 27,064 pins); on the second pass: port skew 46.1 ps against 45.45 ps (1 of 3,525 port registers) and clock slew 118.1 ps at TT against 60 ps (50 of 27,064 pins) | written down; sign-off `clocks` open |
@@ -158,8 +159,9 @@ there unread. They are of the RTL of commit aebd153, so none of them carries the
 commits e73d863 and 4dbe17e. The sixth pass (`runs/sixth-pass.rst`) lays out the current RTL
 from synthesis with the scan stitch of commit 166f576, which ends no chain on a key flop: it
 is placed (`place-11`, -56.7 ps on placement estimates), its netlist passes the scan shift
-simulation with the new leak runs, and its tree stage (`cts-12`) reads -85.9 ps and hold +0.9
-ps; its global route, detailed route, ECO round, fill, GDS and sign-off have not run to an end.
+simulation with the new leak runs, its tree stage (`cts-12`) reads -85.9 ps and hold +0.9
+ps, and its global route (`groute-11`) leaves 326 overflow and -210.3 ps after repair; its
+detailed route, ECO round, fill, GDS and sign-off have not run to an end.
 Sign-off's `rtl`, `equiv`, `gatesim` and `crossings` therefore have no final netlist of the
 current RTL to judge, and the acknowledge's crossing entry is unjudged. `make signoff` has not run from a clean checkout: its stages take about ten
 hours in all here (detailed routing about 2.5 hours and a whole sign-off run about 5.5 hours),
