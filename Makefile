@@ -8,10 +8,11 @@ HASH_LANES  ?= 2
 FLOW_HOME   ?= /opt/orfs/flow
 LIB_DIR     ?= build/lib
 
-# The final stage takes the first ECO round's database, or with
-# FINAL_FROM=route the routed one, with FINAL_FROM=eco_shift the shift
-# round's, or with FINAL_FROM=eco_last the last round's.
-FINAL_FROM  ?= eco
+# The final stage takes the routed database, or with FINAL_FROM=eco the
+# first ECO round's, with FINAL_FROM=eco_shift the shift round's, or with
+# FINAL_FROM=eco_last the last round's. The ECO rounds are closure stages
+# that the current layout has not run.
+FINAL_FROM  ?= route
 export BUILD HASH_LANES FLOW_HOME LIB_DIR FINAL_FROM
 
 YOSYS       ?= yosys

@@ -127,7 +127,9 @@ from the second. The findings are given in the following table, with the bench r
        came while `scan_en` shifted the register block's flops and ended with an error
        response. The bench now reads `STATUS` in test mode before the chains shift, and
        specification 8.4 and interface section 9 say that register transfers have no defined
-       answer once they have shifted.
+       answer once they have shifted. On the final netlist of run route-9
+       (`runs/sixth-pass.rst`) the scan shift simulation reads 257 key flops as zero and holds
+       all eight outputs, and sign-off's gate-level runs all pass.
    * - R15
      - Recomputed bottom up, four lanes land near 62,500 cells, so the rule of the nearest
        50,000 picks fewer lanes.
@@ -163,8 +165,9 @@ from the second. The findings are given in the following table, with the bench r
        the 1,018 overflow lie in that column, in the band, because the east banks' logic is
        placed about 50 um west of its mouth. Still open. On the routed block (run route-2) the
        router's seven violations lie at the west edge of bank 1's west data macro, and the
-       detours round that column cost most of the setup slack. The second pass places in
-       routability-driven mode (run place-6); its global route has not run to the end.
+       detours round that column cost most of the setup slack. Later passes place in
+       routability-driven mode and still overflow: 326 in run groute-11 of the sixth pass
+       (`runs/sixth-pass.rst`), most of it on M4 and M2. Still open.
    * - R19
      - The west banks' returns and write data, about 1,500 wires, cross the lanes through the
        lanes' own XOR wiring.
@@ -235,4 +238,5 @@ from the second. The findings are given in the following table, with the bench r
        data are cleared too, and a fabric reset clears the write data of an access that it cuts.
      - `test=sweeps` (`scan_en` toggled in traffic with `test_mode` low), register block unit
        bench (interlock opening after a cut key write and during key writes in flight), scan
-       shift simulation (leak runs)
+       shift simulation with its leak runs on the final netlist of run route-9
+       (`runs/sixth-pass.rst`)

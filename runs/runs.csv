@@ -92,3 +92,6 @@ scan-place-11,project's scan shift simulation (commit 166f576) on a netlist writ
 cts-12,place-11 database; flow of commit 166f576; 120 clock gates split into 609; 18 moved; hclk chain of 12 BUFx4 (mean register arrival 449.2 ps; clk 441.3 ps); 6891 hold buffers; worst setup sch_req_addr[13] to u_front.own_lock[9]_reg; 12 threads,cts,-85.9,-18211.1,0.9,,,
 groute-11,cts-12 database; flow of commit 166f576; 12 extra iterations (326 overflow: M4 191; M2 80; M6 47); 3093303 um; setup on global-route parasitics -336.0 ps (4719 endpoints; TNS -352.7 ns); bounded repair 134 buffers and 812 resized (615 to another flavour); 398 slow nets (380 buffers in 305 nets); after the incremental route worst path bank 0's high data macro to u_xbar.bank_block[113]_reg; 12 threads,groute,-210.3,-174678.1,-56.5,326,,
 route-8,groute-11 database; THREADS=12 (flow of commit 166f576); stopped for the session's time in the detailed router's first iteration at 60% of it (36884 violations counted so far; 24.8 GB); no database,route,,,,,,
+route-9,groute-11 database; THREADS=12 make route (flow of commit 166f576); ten iterations in 65 min (peak 31.2 GB); violations 82381 15653 13221 458 57 43 43 5 5 0; no antenna violation; 2632579 um and 2578484 vias; stage extraction at SS; worst path bank 0's high data macro to u_xbar.bank_block[113]_reg,route,-249.0,-329360.5,-64.0,,0,
+final-r9,THREADS=12 FINAL_FROM=route make final on route-9 (flow of commit 166f576): 958660 fill cells; netlist; DEF; GDS; hand-off views (abstract with 1772 reserved-track obstructions left out; timing views SS TT FF each in a session of its own),final,,,,,,
+checks-final-r9,project's own checks on final-r9 (tree of commit 6fdbd83 with FINAL_FROM=route): scan shift simulation SCAN PASS (16 chains of 1690 or 1691 flops flushed; 257 key flops incl. 32 held write data clear; leak runs 0 of 1731 samples in both pairs; 8 gated outputs on 3446 shift edges; broken and held-key copies rejected); reserved M7 pass (20787 M7 shapes of 173156 routed nets; copy with a wire on a reserved track rejected); SLVT 1.76% (3022 of 171242 cells); clock report CLOCKS PASS at cts and final in func and shift at SS and FF (final func SS: clk 433.6 to 555.5 ps over 26979 sinks; skew 121.9 ps; hclk 455.2 to 458.7 ps),checks,,,,,,

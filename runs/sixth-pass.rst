@@ -7,7 +7,7 @@ test clear of the held AHB write data on `hclk` and a fabric reset clears the wr
 access that it cuts (specification 8.4; interface specification 8.3 and 9), with the scan stitch
 of commit 166f576, which ends no chain on a flop that holds key data. It starts from synthesis
 in an empty build folder, with `THREADS=12 FINAL_FROM=route make final` and the flow otherwise
-as in commit 019fdde. Setup is timed at SS and hold at FF, with 5% derates and 27 ps of setup
+as in commit 019fdde, and ends in a whole sign-off run on the final database (section 8). Setup is timed at SS and hold at FF, with 5% derates and 27 ps of setup
 uncertainty.
 
 ============ ============================================ ========== =========== ========== ========
@@ -18,6 +18,8 @@ place-11     placement, ideal clocks (stitch of 166f576)  -56.7      -1.30      
 cts-12       clock tree, gate taps, hclk chain, repair    -85.9      -18.21      +0.9       -
 groute-11    global route, global-route parasitics        -336.0     -352.70     -          326
 groute-11    setup repair, slow nets, incremental route   -210.3     -174.68     -56.5      -
+route-9      detailed route, stage extraction at SS       -249.0     -329.36     -64.0      -
+final-r9     sign-off `slack` (SS setup, FF hold)         -249.0     -359.9      -64.2      -
 ============ ============================================ ========== =========== ========== ========
 
 1. Synthesis
@@ -110,12 +112,84 @@ macro and ends at the crossbar's `u_xbar.bank_block[113]_reg` (-210.3 ps); the n
 bank 0's dirty flops (-174.3 ps). The stage's electrical report lists slew misses up to
 740.7 ps at `place34546/A` against 320 ps. The picture is `runs/sixth/groute.png`.
 
-6. Not run
-==========
+6. Detailed route
+=================
 
-The detailed route (`route-8`) started from `groute-11` and was stopped for the session's time
-in its first iteration, 60% through it with 36,884 violations counted (24.8 GB), without a
-database. Detailed routing, the ECO round, fill, GDS, the
-sign-off run and the project's checks on a final database of this RTL have not been run; the
-layout figures of the README's other rows come from the fifth pass, whose netlist is of the
-RTL of commit aebd153.
+The detailed route of `groute-11` (`route-9`, `THREADS=12 make route`, flow of commit 166f576)
+ran ten iterations in 65 minutes (peak 31.2 GB) and ended with no router violation and no
+antenna violation::
+
+    violations after iterations 0 to 9: 82381 15653 13221 458 57 43 43 5 5 0
+
+It left 2,632,579 um of wire (M2 344,811, M3 643,525, M4 634,366, M5 465,479, M6 499,075, M7
+45,320) and 2,578,484 vias. An earlier start of the same stage (`route-8`) was stopped for the
+session's time 60% through its first iteration, without a database. On the stage's own
+extraction (one SS corner) the stage report reads::
+
+    worst slack max -249.0
+    tns max -329360.5
+    worst slack min -64.0
+
+against -210.3 ps after the global route's repair. The worst paths all start at bank 0's high
+data macro and end at the crossbar's block registers (`u_xbar.bank_block[113]_reg` -249.0 ps,
+then `[425]`, `[437]` and `[419]` at -230 ps). On the worst one the macro's read output drives
+32.8 fF (158.5 ps to the next gate's output) and a BUFx10 drives 31.3 fF to an OR4x2 (168.1 ps):
+two long wires between the bank and the crossbar make up about 330 ps of the 1,039 ps from the
+macro's clock pin to the register's data pin.
+
+7. Final database, views and the project's checks
+==================================================
+
+`THREADS=12 FINAL_FROM=route make final` (`final-r9`) placed 958,660 fill cells and wrote the
+final database, netlist, DEF and GDS in about a minute. `make views` wrote the abstract (1,772
+reserved-track obstructions left out of it) and a timing view for each of SS, TT and FF, each
+in an OpenROAD session of its own, from an SDC without the port driving cell. The project's
+own checks on the same database (`checks-final-r9`)::
+
+    scan: 16 chains of build/final/skikda_mee.v flushed, key flops clear after test_mode, no key bit on scan_out, gated outputs held
+    key       257 flops (32 of the held AHB write data), 0 unknown, 0 not cleared after 20 cycles of test_mode
+    leak      KEY_HI write cut by a fabric reset: 0 of 1731 scan_out samples depend on the key
+    leak      KEY_HI write in flight: 0 of 1731 scan_out samples depend on the key
+    ports     8 gated outputs on 3446 shift edges, 0 failures
+    reserved: 20787 M7 shapes of 173156 routed nets, supply, pins and fill against 1772 tracks
+    vt: 3022 of 171242 cells SLVT, 1.76% against at most 25%
+    clk      26979   5664   38308     433.6     485.9     555.5   121.9     172.7     199.2    none      -
+    hclk       106     44     195     455.2     457.0     458.7     3.4      59.3      36.8    none      -
+
+The last two lines are the clock report at `func` SS on extracted wires (sinks, cells, pins,
+insertion minimum, mean and maximum, skew, OCV skew and worst slew, in ps). The broken-chain and
+held-key copies of the netlist were rejected, and the copy of the database with a wire on a
+reserved track too. The clock report passes at the tree stage and on the final database in
+both modes at SS and FF.
+
+8. Sign-off
+===========
+
+A whole `signoff run signoff/skikda_mee.toml -j 8 --record` on `final-r9`, from the tree of
+commit 6fdbd83 (run `signoff-route-9-whole`, 9,130 s), ended::
+
+    SIGNOFF FAIL skikda_mee (not signed off): 24 passed; failed: routing; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its lines are in `runs/sixth/signoff-whole.txt`, and it wrote `runs/signoff.csv`. The `routing`
+check passed its six items and failed its seventh because nothing failed any more under the
+pending row that the fourth pass had left (`fail pending/*: nothing fails under the pending row
+skikda_mee:routing: remove the row`); the row is removed. Among the 24 checks that pass are
+`lvs`, `drc` (on 161 of the die's 805 windows, as the tool draws them), `ir` (VDD 2.07%, VSS
+1.38%), `crossings` with the entry for the register block's acknowledge synchronizer, `equiv`,
+`rtl`, `gatesim` (24 items on the final netlist), `bench`, `coverage` and `mutants`. Open:
+
+- `slack`: `func` SS WNS -249.0 ps, 6,348 of 57,556 endpoints (TNS -359.9 ns), from bank 0's
+  high data macro to `u_xbar.bank_block[113]_reg`; TT -82.1 ps (338 endpoints); output setup
+  -17.0 ps at `md_wd_valid` (2 of 521); hold -64.2 ps at FF in `func` (1,955 endpoints) and
+  `shift` (1,996), from `u_xbar.u_root.increment_select[27]_reg` to
+  `u_xbar.root_block[148]_reg/SI`. That scan connection launches from the register tree at
+  251.8 ps and captures behind a root-store clock gate on the upper tree at 357.3 ps; the
+  gate's leaf buffer takes 99.4 ps behind `clkbuf_4_13__f_clk`, which drives 79.5 fF. The
+  worst `hclk` path has +245.0 ps.
+- `clocks`: port skew in `func` 50.2 ps at SS against 45.45 ps on 96 of 3,525 port registers,
+  48.0 ps at TT (78), 46.7 ps at FF (30); clock slew 87.3 ps at TT against 60 ps on 7 of 27,071
+  register clock pins.
+- `electrical`: 2,566 pins over the 0.32 ns slew limit at SS (worst 0.64 ns), 1,233 at TT and
+  1,284 at FF; 9 drivers over their capacitance limit at SS (worst 29.5 fF against 23.04 fF).
+
+The pending rows of `slack`, `clocks` and `electrical` carry these figures since this run.
