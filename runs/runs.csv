@@ -95,3 +95,4 @@ route-8,groute-11 database; THREADS=12 (flow of commit 166f576); stopped for the
 route-9,groute-11 database; THREADS=12 make route (flow of commit 166f576); ten iterations in 65 min (peak 31.2 GB); violations 82381 15653 13221 458 57 43 43 5 5 0; no antenna violation; 2632579 um and 2578484 vias; stage extraction at SS; worst path bank 0's high data macro to u_xbar.bank_block[113]_reg,route,-249.0,-329360.5,-64.0,,0,
 final-r9,THREADS=12 FINAL_FROM=route make final on route-9 (flow of commit 166f576): 958660 fill cells; netlist; DEF; GDS; hand-off views (abstract with 1772 reserved-track obstructions left out; timing views SS TT FF each in a session of its own),final,,,,,,
 checks-final-r9,project's own checks on final-r9 (tree of commit 6fdbd83 with FINAL_FROM=route): scan shift simulation SCAN PASS (16 chains of 1690 or 1691 flops flushed; 257 key flops incl. 32 held write data clear; leak runs 0 of 1731 samples in both pairs; 8 gated outputs on 3446 shift edges; broken and held-key copies rejected); reserved M7 pass (20787 M7 shapes of 173156 routed nets; copy with a wire on a reserved track rejected); SLVT 1.76% (3022 of 171242 cells); clock report CLOCKS PASS at cts and final in func and shift at SS and FF (final func SS: clk 433.6 to 555.5 ps over 26979 sinks; skew 121.9 ps; hclk 455.2 to 458.7 ps),checks,,,,,,
+signoff-route-9-whole,signoff run -j 8 --record on final-r9 from the tree of commit 6fdbd83; 9130 s; SIGNOFF FAIL: 24 passed; routing failed only on the stale pending row (six items passed; row removed); open: slack (func SS -249.0 ps; 6348 of 57556 endpoints; TNS -359.9 ns; TT -82.1 ps; output setup -17.0 ps at md_wd_valid; hold FF -64.2 ps in func on 1955 and shift on 1996 endpoints); clocks (port skew 50.2 ps at SS on 96 of 3525 port registers; clock slew 87.3 ps at TT on 7 pins); electrical (2566 slew pins at SS; worst 0.64 ns; 9 capacitance drivers; worst 29.5 fF); ir VDD 2.07% VSS 1.38%; lvs; drc on 161 of 805 windows; crossings; equiv; rtl; gatesim 24 items pass,signoff,-249.0,-359900,-64.2,,,
