@@ -19,6 +19,7 @@ YOSYS       ?= yosys
 OPENROAD    ?= openroad -no_init -exit
 SIGNOFF     ?= signoff
 CONFIG      := signoff/$(DESIGN).toml
+DRAIN_CONFIG := signoff/$(DESIGN)_drain.toml
 
 RTL         := $(sort $(wildcard rtl/*.v))
 SDC         := sdc/$(DESIGN)_func.sdc sdc/$(DESIGN)_shift.sdc
@@ -155,6 +156,69 @@ $(BUILD)/eco_last/$(DESIGN).odb: $(BUILD)/eco_last/inputs.sha256
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha256
 	$(OPENROAD) -log $(BUILD)/final/final.log flow/finish.tcl
 
+# ---------------------------------------------------------------- drain-order ECO
+# The frozen design's RTL, tests and scripts stay as they are. The ECO's RTL
+# and test change is a patch applied to a copy, whose synthesis gives the
+# netlist that equivalence compares against. eco/drain_order.tcl makes the
+# same change by hand on the routed database and routes the changed nets.
+DRAIN       := $(BUILD)/drain
+DRAIN_PATCH := eco/drain_order.patch
+DRAIN_RTL   := $(patsubst rtl/%,$(DRAIN)/src/rtl/%,$(RTL))
+DRAIN_TESTS := $(wildcard tb/*.sv tb/*.v tb/macros/*.v model/*.sv)
+
+drain/synth_inputs := $(DRAIN_RTL) flow/setup.tcl flow/synth.tcl
+drain/eco_inputs   := $(BUILD)/route/$(DESIGN).odb flow/setup.tcl eco/drain_order.tcl $(SDC)
+drain/final_inputs := $(DRAIN)/eco/$(DESIGN).odb flow/setup.tcl flow/finish.tcl $(SDC)
+
+$(DRAIN)/synth/inputs.sha256: $(DRAIN)/src/.patched
+$(DRAIN)/eco/inputs.sha256:   $(BUILD)/route/$(DESIGN).odb
+$(DRAIN)/final/inputs.sha256: $(DRAIN)/eco/$(DESIGN).odb
+
+.PHONY: drain drain-src drain-lanes drain-views drain-checks signoff-frozen
+
+$(DRAIN)/src/.patched: $(DRAIN_PATCH) $(RTL) $(DRAIN_TESTS)
+	rm -rf $(DRAIN)/src
+	mkdir -p $(DRAIN)/src
+	cp -r rtl tb model $(DRAIN)/src/
+	patch -d $(DRAIN)/src -p1 --quiet --no-backup-if-mismatch < $(DRAIN_PATCH)
+	touch $@
+
+$(DRAIN_RTL): $(DRAIN)/src/.patched
+
+$(DRAIN)/synth/$(DESIGN).v: $(DRAIN)/synth/inputs.sha256 | libs
+	SYNTH_DIR=$(DRAIN)/synth RTL_FILES="$(DRAIN_RTL)" \
+	    $(YOSYS) -q -l $(DRAIN)/synth/synth.log -c flow/synth.tcl
+
+# A pin without access point (DRT-1231) stops the router; its net loses
+# its wires too on the next of up to five attempts.
+$(DRAIN)/eco/$(DESIGN).odb: $(DRAIN)/eco/inputs.sha256
+	rm -f $(DRAIN)/eco/access_pins.txt
+	for attempt in 1 2 3 4 5; do \
+	    $(OPENROAD) -log $(DRAIN)/eco/eco.log eco/drain_order.tcl && exit 0; \
+	    grep -q DRT-1231 $(DRAIN)/eco/eco.log || exit 1; \
+	    grep -o 'Pin [^ ]* does not have access point' $(DRAIN)/eco/eco.log \
+	        | cut -d' ' -f2 >> $(DRAIN)/eco/access_pins.txt; \
+	done; exit 1
+
+$(DRAIN)/final/$(DESIGN).odb: $(DRAIN)/final/inputs.sha256
+	BUILD=$(DRAIN) FINAL_FROM=eco $(OPENROAD) -log $(DRAIN)/final/final.log flow/finish.tcl
+
+drain: $(DRAIN)/final/$(DESIGN).odb $(DRAIN)/synth/$(DESIGN).v
+
+drain-src: $(DRAIN)/src/.patched
+
+# The drain-order bench at two and four lanes: it must fail on the frozen
+# RTL and pass on the patched copy.
+drain-lanes: drain-src
+	scripts/drain_lanes.sh
+
+drain-views: drain
+	BUILD=$(DRAIN) $(OPENROAD) -log $(DRAIN)/final/views.log flow/views.tcl
+	for corner in $(VIEW_CORNERS); do \
+	    BUILD=$(DRAIN) VIEW_CORNER=$$corner $(OPENROAD) -log $(DRAIN)/final/timing_view_$$corner.log \
+	        flow/timing_view.tcl || exit 1; \
+	done
+
 # ---------------------------------------------------------------- checks
 include mk/checks.mk
 
@@ -178,8 +242,22 @@ views: final
 	        flow/timing_view.tcl || exit 1; \
 	done
 
-signoff: views check-fourstate check-scan check-reserved check-clocks check-vt
+# The delivered layout is the drain-order ECO's, signed off with its own
+# configuration. The frozen design's database is judged by signoff-frozen.
+signoff: drain-views drain-checks
+	$(SIGNOFF) run $(DRAIN_CONFIG) -j 8 --record
+
+signoff-frozen: views check-fourstate check-scan check-reserved check-clocks check-vt
 	$(SIGNOFF) run $(CONFIG) -j 8 --record
+
+# The project's own checks on the ECO's final database, each in a folder of its own
+drain-checks: drain
+	FOURSTATE_DESIGN=eco/drain_design.json FOURSTATE_BUILD=$(DRAIN)/checks/fourstate \
+	    scripts/fourstate.sh
+	$(MAKE) check-scan SCAN_NETLIST=$(DRAIN)/final/$(DESIGN).v SCAN_DIR=$(DRAIN)/checks/scan
+	$(MAKE) check-vt check-reserved CHECKS=$(DRAIN)/checks \
+	    VT_INPUT=$(DRAIN)/final/$(DESIGN).odb RESERVED_INPUT=$(DRAIN)/final/$(DESIGN).odb
+	$(MAKE) check-clocks BUILD=$(DRAIN) CHECK_STAGES=final
 
 model:
 	$(MAKE) -C model
@@ -195,8 +273,9 @@ unit:
 # The test command: unit benches, function checks with mutants, the flow through
 # placement, the floorplan and scan check and the early sign-off run on the
 # placed design.
-ci: unit place check-placed
+ci: unit drain-lanes place check-placed
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 12 --out $(BUILD)/signoff/function
+	$(SIGNOFF) run $(DRAIN_CONFIG) --only lock,design,bench -j 12 --out $(BUILD)/signoff/drain_function
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/place/$(DESIGN).odb -j 12
 
 clean:

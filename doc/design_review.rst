@@ -37,11 +37,17 @@ from the second. The findings are given in the following table, with the bench r
      - `test=writes`
    * - R3
      - During a leaf overflow, traffic to the page or a walk through the overflowing parent
-       sees a mix of old and new counters and fails, or loses a write.
+       sees a mix of old and new counters and fails, or loses a write. In one such case a write
+       drains into the overflow while the write-data channel is stalled, and its MAC-slot write
+       still waits in the front end's command register when the sequencer's read of that MAC
+       line is granted. The child is checked against the old slot and keeps its old MAC, and a
+       later read of the write fails. A slow command channel does the same through the arbiter.
      - serious
      - The overflowing block is locked. Traffic in flight drains, later traffic waits, and the
-       new counters are written after the last child.
-     - `test=overflow`
+       new counters are written after the last child. The drain stays open while a MAC-slot
+       write waits in the front end's command register, so every drained slot write precedes
+       the sequencer's read of its MAC line in command order.
+     - `test=overflow`, drain-order bench (`mee_drain_tb`: `test=wd_stall`, `test=cmd_stall`)
    * - R4
      - A fill evicts a dirty block whose parent is absent, and the parent's fill evicts
        another dirty block into the full sequencer. Neither can proceed.

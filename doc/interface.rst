@@ -345,7 +345,8 @@ that the testbench checks.
      - requests to lines below a block whose minor overflowed
      - Requests in flight finish. Later requests and walks through the block wait until the
        release, and then use the new counters. The overflowing write is repeated after the
-       release and passes.
+       release and passes. A write answered pass before the release reads back pass, whatever
+       back-pressure `md_cmd_ready` and `md_wd_ready` apply.
    * - a locked block
      - a walk through the block whose fill needs the sequencer
      - The walk discards its clean blocks and starts again after the release. The engine does

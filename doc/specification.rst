@@ -268,10 +268,12 @@ behind the write.
 A block whose minors must be rewritten is locked. While a block is locked, the front end issues
 no lookup for a line below it, and the walker presents no fill at all. Every walk through the
 block is discarded, whatever its state, and starts again after the release. Requests of the
-front end that already hold a counter from under the block drain. The sequencer changes the
-block only when the front end reports that drain done and the walker reports that no walk
-through the block has anything outstanding and no fill is in flight. The drain therefore never
-waits on a fill.
+front end that already hold a counter from under the block drain. A write has drained only when
+the metadata interface has taken its MAC-slot write command, so the sequencer's later read of
+that MAC line is behind the write in command order, whatever back-pressure either metadata
+channel applies. The sequencer changes the block only when the front end reports that drain
+done and the walker reports that no walk through the block has anything outstanding and no
+fill is in flight. The drain therefore never waits on a fill.
 
 4.6 Minor overflow
 ------------------
@@ -933,8 +935,8 @@ The interfaces between the hub units and the front end are given in the followin
        line whose ancestor at that level is that index.
    * - `front_drained`
      - front end to sequencer
-     - Nothing under the locked block is in flight in the front end. It is valid from the
-       third cycle of a lock.
+     - Nothing under the locked block is in flight in the front end, and no MAC-slot write
+       waits in its command register. It is valid from the third cycle of a lock.
    * - `walks_parked`
      - walker to sequencer
      - No walk through the locked block has anything outstanding, and no fill is in flight.

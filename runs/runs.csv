@@ -96,3 +96,8 @@ route-9,groute-11 database; THREADS=12 make route (flow of commit 166f576); ten 
 final-r9,THREADS=12 FINAL_FROM=route make final on route-9 (flow of commit 166f576): 958660 fill cells; netlist; DEF; GDS; hand-off views (abstract with 1772 reserved-track obstructions left out; timing views SS TT FF each in a session of its own),final,,,,,,
 checks-final-r9,project's own checks on final-r9 (tree of commit 6fdbd83 with FINAL_FROM=route): scan shift simulation SCAN PASS (16 chains of 1690 or 1691 flops flushed; 257 key flops incl. 32 held write data clear; leak runs 0 of 1731 samples in both pairs; 8 gated outputs on 3446 shift edges; broken and held-key copies rejected); reserved M7 pass (20787 M7 shapes of 173156 routed nets; copy with a wire on a reserved track rejected); SLVT 1.76% (3022 of 171242 cells); clock report CLOCKS PASS at cts and final in func and shift at SS and FF (final func SS: clk 433.6 to 555.5 ps over 26979 sinks; skew 121.9 ps; hclk 455.2 to 458.7 ps),checks,,,,,,
 signoff-route-9-whole,signoff run -j 8 --record on final-r9 from the tree of commit 6fdbd83; 9130 s; SIGNOFF FAIL: 24 passed; routing failed only on the stale pending row (six items passed; row removed); open: slack (func SS -249.0 ps; 6348 of 57556 endpoints; TNS -359.9 ns; TT -82.1 ps; output setup -17.0 ps at md_wd_valid; hold FF -64.2 ps in func on 1955 and shift on 1996 endpoints); clocks (port skew 50.2 ps at SS on 96 of 3525 port registers; clock slew 87.3 ps at TT on 7 pins); electrical (2566 slew pins at SS; worst 0.64 ns; 9 capacitance drivers; worst 29.5 fF); ir VDD 2.07% VSS 1.38%; lvs; drc on 161 of 805 windows; crossings; equiv; rtl; gatesim 24 items pass,signoff,-249.0,-359900,-64.2,,,
+eco-11,route-9 database; repair session of make eco alone (flow of commit 166f576; THREADS=8); setup and hold in func and hold in shift on placement estimates for the changed nets: func setup -69.9 ps (TNS -46.5 ns); hold -31.3 ps; shift hold +2.0 ps; its routing was not run and the layout does not use it,eco,-69.9,-46502,-31.3,,,
+signoff-route-9-routing,signoff run --only routing -j 4 on final-r9 after the stale pending row was removed (tree of commit 9941762); 1361 s; routing PASS (6 of 6 items),signoff,,,,,0,
+drain-synth,synthesis of the RTL with the drain-order patch (eco/drain_order.patch) applied to a copy; synthesis script of commit c7cfea7; 141067 cells in the script's count (140522 in the same count for synth-11); the netlist against which equiv judges the ECO,synth,,,,,,
+drain-lanes,project's drain-order bench (scripts/drain_lanes.sh) at 2 and 4 lanes: frozen RTL fails wd_stall on 5 of 49 stall starts at 2 lanes (37 to 41) and 2 of 49 at 4 lanes (33 and 34) and cmd_stall on 8 of 40 points at both; the patched RTL passes all points at both lane counts; about 2 s a run,bench,,,,,,
+drain-eco,route-9 database; THREADS=10 make drain (eco/drain_order.tcl): OA21x2 and a BUFx2 on the drain flag's next state; five nets routed again; first attempt stopped on DRT-1231 at u_front.entry_acc[13][6]_reg/SI; second attempt with that net added: violations 34 2 1 0 in 16 min (peak 33.2 GB); no antenna violation; 2632667 um and 2578580 vias; the new term +118.1 ps setup at SS and +41.9 ps hold at FF; stage extraction -249.0 ps (TNS -328.8 ns); hold -64.4 ps,route,-249.0,-328751,-64.4,,0,

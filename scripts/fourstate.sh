@@ -6,7 +6,8 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=$root/build/checks/fourstate
+design=${FOURSTATE_DESIGN:-design.json}
+build=$root/${FOURSTATE_BUILD:-build/checks/fourstate}
 kit_models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 compile_limit=900
 time_limit=120
@@ -20,9 +21,9 @@ cd "$root" || fail "no project root"
 mkdir -p "$build" || fail "cannot create $build"
 
 # ---------------------------------------------------------------- sources
-[ -f design.json ] || fail "design.json missing"
-top=$(jq -er .top design.json) || fail "design.json has no top"
-files=$(jq -er '.files[]' design.json) || fail "design.json has no files"
+[ -f "$design" ] || fail "$design missing"
+top=$(jq -er .top "$design") || fail "$design has no top"
+files=$(jq -er '.files[]' "$design") || fail "$design has no files"
 clock_gate_model=$(ls "$kit_models"/asap7sc7p5t_SEQ_RVT_TT_*.v 2>/dev/null | head -n 1)
 [ -n "$clock_gate_model" ] || fail "no SEQ model in $kit_models"
 for file in $files tb/fourstate_tb.v tb/macros/*.v; do
@@ -31,7 +32,7 @@ done
 
 # ---------------------------------------------------------------- outputs of the top
 top_file=$(grep -l "^module $top\b" $files | head -n 1)
-[ -n "$top_file" ] || fail "no file of design.json defines $top"
+[ -n "$top_file" ] || fail "no file of $design defines $top"
 yosys -q -p "read_verilog $top_file; tee -q -o $build/ports.txt portlist $top" \
     > "$build/ports.log" 2>&1 || fail "yosys cannot read the RTL (see $build/ports.log)"
 awk '

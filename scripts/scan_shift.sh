@@ -6,7 +6,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=$root/build/checks/scan
+build=$root/${SCAN_DIR:-build/checks/scan}
 netlist=${SCAN_NETLIST:-build/final/skikda_mee.v}
 chain_report=${SCAN_CHAINS:-build/place/scan_chains.rpt}
 kit_models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
