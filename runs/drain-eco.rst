@@ -103,3 +103,47 @@ The second attempt routed that pin's net again too, and ended clean in four iter
 against 2,632,579 um, and vias 2,578,580 against 2,578,484. On the stage's extraction the new
 term has +118.1 ps of setup at SS and +41.9 ps of hold at FF, and the block's figures are
 those of route-9 within 0.4 ps.
+
+4. Final database and the project's checks
+==========================================
+
+The final stage places 958,653 fill cells on the ECO's database and writes the netlist, DEF and
+GDS into `build/drain/final`, and the hand-off views are written from it one corner a session
+(`drain-final`). The project's own checks pass on it (`checks-drain`): the four-state check on
+the patched RTL, the scan shift simulation (16 chains flushed, 257 key flops clear, no leak), the
+SLVT share (3,022 of 171,244 cells, 1.76%), the reserved M7 tracks (20,790 shapes) and the clock
+report in both modes at SS and FF (`clk` 433.6 to 555.5 ps, skew 121.9 ps), each figure as on
+`final-r9` but for the two new cells and their wires.
+
+5. Sign-off
+===========
+
+A whole run with the ECO's configuration (`signoff run signoff/skikda_mee_drain.toml -j 8
+--record`, run `signoff-drain-whole`, 8,871 s, verdict lines in `runs/drain/signoff-whole.txt`)
+gives SIGNOFF FAIL with 25 checks passed. `frozen` passes all eight items against `route-9`
+(ports, clock tree, placement, pins, pin order, outline, M8 and M9 unchanged), with two cells
+added and eight nets rerouted, and the ECO's targets in `goals` hold (no cell moved, resized or
+removed; at most 50 nets rerouted). `bench` (the 12 runs of the top-level bench on the patched
+RTL), `coverage` (99.05% of lines, 98.68% of branches), `mutants` (26 of 30 and 19 of 20),
+`gatesim` (24 items on the resynthesis and on the final netlist), `rtl`, `crossings`, `routing`,
+`drc`, `lvs` and `ir` pass as on `final-r9`.
+
+`equiv` stops undecided::
+
+    ERROR equiv        5 of 6 items passed, 2921 s
+            error registers: 130 of 27069 registers' next states are undecided: g_lane[0].u_lane.accumulator[0]_reg, ...
+
+Every undecided register is an accumulator bit of a hash lane's GF(2^64) multiply-accumulate.
+The patched RTL's own synthesis (`drain-synth`) maps those XOR trees differently from
+`synth-11`, from which the layout comes, and the proof does not close across the two
+structures. The outputs, clocks, resets and macro inputs are proved, and `rtl` passes against
+the patched RTL with 128 compare points, the same accumulators, resting on random runs, as on
+the frozen design. The item stands in `signoff/pending` as a miss. `eco/drain_netlist.py` makes
+the ECO's change on `synth-11`'s netlist instead, and `equiv` with that reference (`-D
+reference=build/drain/netlist/skikda_mee.v`) is section 6.
+
+`slack`, `clocks` and `electrical` are open with the figures of `final-r9`: `func` SS setup
+-249.0 ps on 6,348 endpoints (TNS -359.8 ns), TT -82.1 ps, output setup -17.0 ps at
+`md_wd_valid`, hold -64.2 ps at FF in both modes; port skew 50.2 ps at SS against 45.45 ps on 96
+port registers, clock slew 87.3 ps at TT on 7 pins; 2,566 pins over the slew limit at SS and 9
+drivers over their capacitance limit.

@@ -101,3 +101,6 @@ signoff-route-9-routing,signoff run --only routing -j 4 on final-r9 after the st
 drain-synth,synthesis of the RTL with the drain-order patch (eco/drain_order.patch) applied to a copy; synthesis script of commit c7cfea7; 141067 cells in the script's count (140522 in the same count for synth-11); the netlist against which equiv judges the ECO,synth,,,,,,
 drain-lanes,project's drain-order bench (scripts/drain_lanes.sh) at 2 and 4 lanes: frozen RTL fails wd_stall on 5 of 49 stall starts at 2 lanes (37 to 41) and 2 of 49 at 4 lanes (33 and 34) and cmd_stall on 8 of 40 points at both; the patched RTL passes all points at both lane counts; about 2 s a run,bench,,,,,,
 drain-eco,route-9 database; THREADS=10 make drain (eco/drain_order.tcl): OA21x2 and a BUFx2 on the drain flag's next state; five nets routed again; first attempt stopped on DRT-1231 at u_front.entry_acc[13][6]_reg/SI; second attempt with that net added: violations 34 2 1 0 in 16 min (peak 33.2 GB); no antenna violation; 2632667 um and 2578580 vias; the new term +118.1 ps setup at SS and +41.9 ps hold at FF; stage extraction -249.0 ps (TNS -328.8 ns); hold -64.4 ps,route,-249.0,-328751,-64.4,,0,
+drain-final,THREADS=10 make drain and make drain-views (commit baa842d): final stage on drain-eco with 958653 fill cells; netlist; DEF; GDS; hand-off views with timing views SS TT FF each in a session of its own,final,,,,,,
+checks-drain,make drain-checks on drain-final (tree of commit baa842d): FOURSTATE PASS on the patched RTL; SCAN PASS (16 chains of 1690 or 1691 flops; 257 key flops clear; leak runs 0 of 1731 samples in both pairs; 8 gated outputs on 3446 edges; broken copy rejected); VT 3022 of 171244 cells SLVT (1.76%); reserved M7 PASS (20790 shapes of 173158 routed nets; copy with a wire on a reserved track rejected); CLOCKS PASS in func and shift at SS and FF (clk 433.6 to 555.5 ps; skew 121.9 ps; hclk 455.2 to 458.7 ps),checks,,,,,,
+signoff-drain-whole,signoff run signoff/skikda_mee_drain.toml -j 8 --record on drain-final from the tree of commit baa842d; 8871 s; SIGNOFF FAIL: 25 passed (frozen with 2 cells added and 8 nets rerouted; goals; bench; coverage 99.05% lines 98.68% branches; mutants 26 of 30 and 19 of 20; gatesim 24; rtl; crossings; routing; drc; lvs; ir VDD 2.07% VSS 1.38%; power 134.3 mW); equiv error: 130 accumulator registers undecided against drain-synth; open: slack (func SS -249.0 ps; 6348 endpoints; TNS -359.8 ns; hold FF -64.2 ps); clocks (port skew 50.2 ps at SS on 96 registers; clock slew 87.3 ps at TT on 7 pins); electrical (2566 slew pins; 9 capacitance drivers),signoff,-249.0,-359800,-64.2,,0,

@@ -193,3 +193,15 @@ skikda_mee:routing: remove the row`); the row is removed. Among the 24 checks th
   1,284 at FF; 9 drivers over their capacitance limit at SS (worst 29.5 fF against 23.04 fF).
 
 The pending rows of `slack`, `clocks` and `electrical` carry these figures since this run.
+
+With the row removed, `signoff run --only routing -j 4` on the same database (run
+`signoff-route-9-routing`, 1,361 s) passes all six items of `routing`.
+
+9. Repair session after routing
+===============================
+
+The first ECO round's repair session ran alone on `route-9` (`eco-11`, flow of commit 166f576,
+8 threads): setup and hold repair in `func` and hold repair in `shift` on placement estimates
+of the changed nets. It reached -69.9 ps of setup (TNS -46.5 ns) and -31.3 ps of hold in
+`func`, and +2.0 ps of hold in `shift`. Its routing (`make eco`) was not run, and the delivered
+layout (`runs/drain-eco.rst`) does not use it.

@@ -6,8 +6,14 @@ include  = "signoff/skikda_mee_common.toml"
 design   = "eco/drain_design.json"
 patience = 4
 
+# The reference netlist of equiv and gatesim: the patched RTL's synthesis,
+# or with -D reference=build/drain/netlist/skikda_mee.v the frozen
+# synthesis with the same change made by eco/drain_netlist.py.
+[vars]
+reference = "build/drain/synth/skikda_mee.v"
+
 [files]
-synth = "build/drain/synth/skikda_mee.v"
+synth = "$reference"
 odb   = "build/drain/final/skikda_mee.odb"
 gds   = "build/drain/final/skikda_mee.gds"
 

@@ -6,42 +6,46 @@ of split-counter blocks whose 64 top blocks stay on die, and answers each read o
 channel scheduler with pass or fail. The block is flat, in ASAP7, with 14 SRAM macros and a
 1.1 GHz core clock.
 
-![routed layout with fill, sixth pass, final database of run route-9](runs/sixth/layout.png)
+![routed layout with fill after the drain-order ECO, run drain-eco on route-9](runs/drain/layout.png)
 
 ## Targets and measured results
 
-Every figure in this section comes from the sixth pass (`runs/sixth-pass.rst`), unless a row
-says otherwise. It takes the RTL of commit 4dbe17e with the flow of commit 166f576 from an
-empty build folder through runs `synth-11`, `place-11`, `cts-12`, `groute-11` and `route-9` to
-the final database `final-r9` (fill, netlist, DEF and GDS of the routed database, with no ECO
-round after routing: `FINAL_FROM=route`, the Makefile's default), with the hand-off
-views written from it one corner a session. A whole `signoff run --record` judged that
-database in both modes from the tree of commit 6fdbd83 (run `signoff-route-9-whole`, verdict
-lines in `runs/sixth/signoff-whole.txt`); it wrote `runs/signoff.csv`. Its verdict is
-SIGNOFF FAIL: 24 checks pass; `routing` failed only on its pending row, under which nothing
-failed any more (its six other items passed), and which has since been removed; `slack`,
-`clocks` and `electrical` stay open on their pending rows. The project's own checks ran on the
-same database (`checks-final-r9`).
+The delivered layout is the drain-order ECO (`runs/drain-eco.rst`) on the sixth pass's routed
+database. The sixth pass (`runs/sixth-pass.rst`) takes the frozen RTL of commit 4dbe17e with
+the flow of commit 166f576 from an empty build folder through runs `synth-11`, `place-11`,
+`cts-12`, `groute-11` and `route-9`. The ECO (`make drain`, commit baa842d) applies the RTL
+change of `eco/drain_order.patch` by hand to `route-9`'s database, routes the five nets that it
+touches (run `drain-eco`) and writes the final database with fill, netlist, DEF and GDS, from
+which the hand-off views are written one corner a session. A whole `signoff run --record` with
+the ECO's own configuration (`signoff/skikda_mee_drain.toml`) judged it (run `signoff-drain-whole`, verdict lines in `runs/drain/signoff-whole.txt`) and
+wrote the ECO's rows of `runs/signoff.csv`. Its verdict is SIGNOFF FAIL: 25 checks pass,
+`equiv` stops undecided on 130 accumulator registers against the patched RTL's own synthesis,
+and `slack`, `clocks` and `electrical` stay open on their pending rows.
+Every figure in this section comes from that run or from the project's own checks on the same
+database (`checks-drain`), unless a row says otherwise. The frozen design's own final
+database (`final-r9`, no ECO, run `signoff-route-9-whole`) had the same timing, clock and
+electrical figures, to 0.1 ns of setup TNS.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 27 ps uncertainty | 0.909 ns, setup met | sign-off `slack`: `func` SS WNS -249.0 ps, 6,348 of 57,556 endpoints (TNS -359.9 ns), from bank 0's high data macro to `u_xbar.bank_block[113]_reg`; TT -82.1 ps (338 endpoints); FF met; output setup -17.0 ps at `md_wd_valid` (2 of 521). On the way: -56.7 ps placed, -85.9 ps after the tree, -336.0 ps at global route and -210.3 ps after its repair; no repair after detailed routing | missed |
+| core clock at SS, 5% OCV, 27 ps uncertainty | 0.909 ns, setup met | sign-off `slack`: `func` SS WNS -249.0 ps, 6,348 of 57,556 endpoints (TNS -359.8 ns), from bank 0's high data macro to `u_xbar.bank_block[113]_reg`; TT -82.1 ps (338 endpoints); FF met; output setup -17.0 ps at `md_wd_valid` (2 of 521). On the way: -56.7 ps placed, -85.9 ps after the tree, -336.0 ps at global route and -210.3 ps after its repair; no repair after detailed routing | missed |
 | fabric clock | 2.0 ns | worst `hclk` setup slack +245.0 ps at `func` SS (sign-off's report) | met |
 | hold at FF | met | sign-off `slack`: `func` FF -64.2 ps, 1,955 endpoints (-26.6 ns), `shift` FF -64.2 ps, 1,996 endpoints, the worst on scan connections in the root store (`u_xbar.u_root.increment_select[27]_reg` to `u_xbar.root_block[148]_reg/SI`); also -53.3 ps at SS and -58.6 ps at TT | missed |
 | throughput of reads, `HASH_LANES` = 2 | at most 8 cycles a line per lane (one line every 4 cycles, 17.6 GB/s), writes not rated | 2040 x 2 / 511 = 7.98 (`test=workload`) | met on RTL |
 | counter-cache lookup | exactly 6 cycles at every bank and the root store | 6 at minimum and maximum (`test=latency`) | met on RTL |
-| size | about 50,000 cells; sign-off bar 150,000 cells | 140,536 cells in synthesis's count (`synth-11`; sign-off counts 140,522, `size` PASS), 164,292 placed, 171,242 function cells (taps and fill left out) in the final database; 27,069 flops, 14 macros | bar met; planned size missed |
+| size | about 50,000 cells; sign-off bar 150,000 cells | 140,536 cells in synthesis's count (`synth-11`; sign-off counts 140,522, `size` PASS), 164,292 placed, 171,244 function cells (taps and fill left out) in the final database; 27,069 flops, 14 macros | bar met; planned size missed |
 | outline | 1.5 to 1, 52% starting utilization | die 340.20 x 226.80 um, core 331.56 x 218.16 um, frozen; 52.3% at the floorplan, 55% placed | met |
-| SLVT share | at most 25% of cells | 3,022 of 171,242 cells, 1.76% (project's check on `final-r9`) | met |
-| scan | 16 chains within 10% | 16 chains of 1,690 or 1,691 flops flushed on `final-r9`'s netlist; 257 key flops (32 of them the held AHB write data) clear after `test_mode`; no `scan_out` sample depends on the key in the leak runs (a key write cut by a fabric reset, and one in flight); eight gated outputs held on 3,446 shift edges; copies with a broken chain and a held key rejected (project's scan shift simulation); sign-off `gatesim` passes all 24 items on the same netlist | met |
+| SLVT share | at most 25% of cells | 3,022 of 171,244 cells, 1.76% (project's check) | met |
+| scan | 16 chains within 10% | 16 chains of 1,690 or 1,691 flops flushed on the final netlist; 257 key flops (32 of them the held AHB write data) clear after `test_mode`; no `scan_out` sample depends on the key in the leak runs (a key write cut by a fabric reset, and one in flight); eight gated outputs held on 3,446 shift edges; copies with a broken chain and a held key rejected (project's scan shift simulation); sign-off `gatesim` passes all 24 items on the same netlist | met |
 | static IR drop | at most 3% per rail | VDD 2.07% (14.5 mV), VSS 1.38%, at bank 1's tag macro (sign-off `ir`) | met |
 | global route | no overflow | 326 (`groute-11`: M4 191, M2 80, M6 47) | missed |
-| detailed route, DRC, LVS | clean | no router violation after 10 iterations and no antenna violation (`route-9`); sign-off `routing` passes its six items in the whole run (its seventh, the stale pending row, failed, and the row is removed); `drc` passes on the 161 of 805 windows that it reads; `lvs` passes | router, routing and LVS met; DRC met on the windows read |
-| reserved M7 tracks | no block wire, pin or supply shape | 20,787 M7 shapes of 173,156 routed nets, the supply, pins and fill clear of the 1,772 reserved tracks (project's check; a copy with a wire on a reserved track rejected) | met |
+| detailed route, DRC, LVS | clean | no router violation after 10 iterations and no antenna violation (`route-9`); the ECO's routing of its five nets ended with none (`drain-eco`); sign-off `routing` passes its six items; `drc` passes on the 161 of 805 windows that it reads; `lvs` passes | router, routing and LVS met; DRC met on the windows read |
+| reserved M7 tracks | no block wire, pin or supply shape | 20,790 M7 shapes of 173,158 routed nets, the supply, pins and fill clear of the 1,772 reserved tracks (project's check; a copy with a wire on a reserved track rejected) | met |
 | clock tree, SS | skew and insertion written down | `clk` 433.6 to 555.5 ps over 26,979 sinks, skew 121.9 ps (OCV skew 172.7 ps); `hclk` 455.2 to 458.7 ps over 106 sinks (project's clock report on extracted wires); sign-off `clocks`: port skew in `func` 50.2 ps at SS against 45.45 ps on 96 of 3,525 port registers (`mdc_rd_data[469]_reg`), 48.0 ps at TT and 46.7 ps at FF; clock slew 87.3 ps at TT against 60 ps on 7 of 27,071 register clock pins, in both modes | written down; sign-off `clocks` open |
 | electrical | slew 0.32 ns, capacitance per Liberty | sign-off `electrical`: 2,566 pins over the slew limit at SS (worst 0.64 ns), 1,233 at TT, 1,284 at FF; 9 drivers over their capacitance limit at SS (worst 29.5 fF against 23.04 fF), in both modes | missed |
+| drain-order ECO | a drained write reads back pass under any metadata back-pressure; layout changed only by the patch | the drain-order bench fails on the frozen RTL (5 of 49 stall starts, 8 of 40 command-channel points at two lanes) and passes on the patched copy at two and four lanes (`drain-lanes`); sign-off `frozen` passes (2 cells added, 8 nets rerouted, none moved); `rtl` passes; `equiv` undecided on 130 accumulator registers | met but for `equiv` |
 | mutants | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 (sign-off `mutants`) | met |
-| coverage | 90% of lines and branches | 99.05% of lines, 98.68% of branches (sign-off `coverage`, commit 4dbe17e) | met |
+| coverage | 90% of lines and branches | 99.05% of lines, 98.68% of branches (sign-off `coverage` on the patched RTL with both benches) | met |
 
 Earlier passes, each with its run record; their netlists are of older RTL, and none of their
 databases is kept:
@@ -57,16 +61,18 @@ databases is kept:
 ## State
 
 Closed: the specification, interface, integration notes and design review table; both
-Murphi protocol models (`make model`); the full RTL at two lanes, which passes every run of the
-bench and of the unit benches, the four-state reset check and the mutant and coverage bars;
+Murphi protocol models (`make model`); the full RTL at two lanes with the drain-order patch,
+which passes every run of the bench, of the drain-order bench (at two and four lanes) and of
+the unit benches, the four-state reset check and the mutant and coverage bars;
 synthesis under the size bar; the floorplan, power grid and placement of the full design with
 the floorplan check passing; the clock tree with its macro clock drivers; detailed routing of
-the current RTL with no router violation (`route-9`); the hand-off views (abstract, netlist,
-GDS and a timing view for each of SS, TT and FF, each written in a session of its own). On
-`final-r9` sign-off's 24 checks pass, among them `lvs`, `drc` on the windows it reads,
-`crossings` (with the test-clear acknowledge's synchronizer), `equiv`, `rtl` and `gatesim`,
-and so do the project's scan shift simulation, reserved-track check, SLVT share and clock
-report.
+the frozen RTL with no router violation (`route-9`) and the drain-order ECO on it with none
+(`drain-eco`); the hand-off views (abstract, netlist, GDS and a timing view for each of SS, TT
+and FF, each written in a session of its own). On the ECO's final database 25 of sign-off's
+checks pass, among them `frozen` against `route-9` (two cells added, eight nets rerouted,
+nothing moved), `lvs`, `drc` on the windows it reads, `crossings`, `rtl` and `gatesim`, and so
+do the project's four-state check, scan shift simulation, reserved-track check, SLVT share and
+clock report (`checks-drain`).
 
 RTL freeze: the RTL was frozen at commit 765a59c, whose synthesis at `HASH_LANES` = 2 gave
 140,830 cells, 21,743.8 um2 of standard cells, 204.5 um2 of taps and 15,833.4 um2 of macros.
@@ -85,17 +91,30 @@ write cut by a fabric reset or in flight; specification 8.4). The synthesis scri
 don't-care state since commit c7cfea7 for the `rtl` check. The current RTL gives 140,536 cells
 (`synth-11`) and starts at 52.3% in the frozen outline.
 
-Open, on `final-r9`: sign-off's `slack`, `clocks` and `electrical`. Setup misses by 249.0 ps at
-SS, the ten worst paths of the route stage's report on long wires from bank 0's high data macro
-to the crossbar, and hold by 64.2 ps at FF, its worst on a scan connection; 2,566 pins miss the
-slew limit on their routed wires. The stage that mends these is the ECO round after routing
-(`make eco`, then `FINAL_FROM=eco make final`): setup, hold and slow-net repair on the
-extracted wires and a routing of the changed nets. It has not run on this pass. Its scripts ran
-last on the fifth pass's `route-7`: commit 9516728 for `eco-8`, commit 6f6c4e1 for the probe
-`eco-8c`, and commit 019fdde for `eco-10`, whose databases were lost with the machine that held
-them; on those runs the repair reached -55.9 ps and +2.0 ps of hold on placement estimates, and
-no routing of its changes ended clean (`eco-8c`: 10 router violations at one macro edge, -179.9
-ps extracted). The block is not signed off.
+The last RTL change is an ECO and leaves `rtl/` as frozen. `eco/drain_order.patch` keeps the
+leaf-overflow drain open while a MAC-slot write waits in the front end's command register, so
+that the sequencer's read of that MAC line follows the write in command order (specification
+4.5, review item R3). The drain-order bench in the same patch fails on the frozen RTL and
+passes on the patched copy at two and four lanes (`make drain-lanes`). The patched RTL
+synthesizes to 141,067 cells in the synthesis script's count (`drain-synth`), and
+`eco/drain_order.tcl` makes the change on `route-9`'s database with one OA21 and one buffer.
+
+Open, on the ECO's final database: sign-off's `equiv`, `slack`, `clocks` and `electrical`.
+`equiv` leaves the next states of 130 accumulator bits of the hash lanes undecided against the
+patched RTL's own synthesis, which maps their XOR trees differently from `synth-11`; `rtl`
+passes against the patched RTL with the same accumulators resting on random runs, as on the
+frozen design. Setup misses by 249.0 ps at SS, the worst paths on long wires from
+bank 0's high data macro to the crossbar, and hold by 64.2 ps at FF, its worst on a scan
+connection; 2,566 pins miss the slew limit on their routed wires. The stage that mends these is the ECO round
+after routing (`make eco`, then `FINAL_FROM=eco make final`): setup, hold and slow-net repair
+on the extracted wires and a routing of the changed nets. It has not run on the current
+layout, whose ECO carries only the drain-order change. Its repair session alone ran on
+`route-9` (`eco-11`): -69.9 ps of setup and -31.3 ps of hold in `func` on placement estimates,
+not routed. Its scripts stay in the tree outside CI and `make signoff`, and ran last with
+routing on the fifth pass's `route-7`: commit 9516728 for `eco-8`, commit 6f6c4e1 for the
+probe `eco-8c`, and commit 019fdde for `eco-10`; no routing of their changes ended clean
+(`eco-8c`: 10 router violations at one macro edge, -179.9 ps extracted). The block is not
+signed off.
 
 Known weaknesses, found by tests, probes or reading, and not yet mended:
 
@@ -108,7 +127,8 @@ Known weaknesses, found by tests, probes or reading, and not yet mended:
   flight at a time.
 - The test-mode clear leaves the data of the walk-slot buffers in place and clears their valid
   state; the data is counter and MAC data that DRAM holds in the clear.
-- Mutants 2, 10, 14 and 27 of the all-module draw survive (commit 4dbe17e), as does control mutant 95
+- Mutants 2, 10, 14 and 27 of the all-module draw survive (commit 4dbe17e, and the same with the
+  drain-order patch in `signoff-drain-whole`), as does control mutant 95
   (`locked_lookup_window` with its `S_WAIT_XB` term stuck at 1), which is equivalent: the
   sequencer has one crossbar request at a time and waits in `S_WAIT_XB` until its reply, so the
   term is true whenever a reply arrives. Mutant 2 (root store minor select of slot 33) acts only on root-store increments granted
@@ -124,6 +144,16 @@ Known weaknesses, found by tests, probes or reading, and not yet mended:
 - The leak runs of the scan shift simulation have not been seen to fail on the race that
   commit 4dbe17e mends, since no netlist of the RTL before it was built with the current scan
   stitch; the register block's unit bench has (12 errors on the old RTL).
+- The drain-order bench's command-channel run opens `md_cmd_ready` for 4 cycles of every 20.
+  A strictly periodic ready in one cycle of five never failed on the frozen RTL in any start,
+  phase or traffic mix tried, because the waiting slot write is granted within about 11
+  cycles and the sequencer's read comes about 13 cycles after it is loaded. Its failing
+  windows are narrow (5 of 49 stall starts at two lanes, 2 at four), every group starts from
+  an idle engine, and only leaf overflows are swept.
+- Sign-off's `bench` check runs the 12 runs of the top-level bench and not the drain-order
+  bench, which sign-off counts for coverage and mutants only (`[[extra_bench]]`). Its verdicts
+  come from `scripts/drain_lanes.sh`. The drain-order bench repeats the top-level bench's
+  set-up and register tasks, since the frozen bench stays unchanged.
 - Word 0 of each lane's staging array in `mee_front_lanes` is never written, because that word
   goes straight to the lane. Since commit aebd153 a step reads zero at pointer 0, a value that
   never occurs in a step, instead of that word, for sign-off's `rtl` check. Yosys still warns
@@ -140,7 +170,7 @@ Known weaknesses, found by tests, probes or reading, and not yet mended:
   setup fell from about -85 ps after the tree to between -249 and -601 ps routed.
 - Nets that the router sent round the congestion miss the slew limit on extracted wires while
   their placement estimates pass, so the repairs before routing leave them (2,566 pins on
-  `final-r9`). The ECO round opens those nets to repair on placement estimates with an 80 um
+  the ECO's final database, as on `final-r9`). The ECO round opens those nets to repair on placement estimates with an 80 um
   wire limit; it has not run on this pass.
 - The global route stage's repair works on global-route parasitics only for setup: a
   `repair_design` there did not finish its first iteration in 17 minutes, so slow nets are
@@ -152,8 +182,8 @@ Known weaknesses, found by tests, probes or reading, and not yet mended:
   behind a clock gate on the upper tree, clocked 145 ps before the capture register at FF.
   Clock gates' branches against the register tree are not balanced by the flow, and the ECO
   round's clock-tree rule left 49 leaves late through their parents (`eco-8`).
-- `clk` skew at SS grows from the tree stage to routing (121.9 ps on `final-r9`; 89.4 to
-  152.1 ps on the first pass). `final-r9`'s worst hold miss (-64.2 ps at FF) is a scan
+- `clk` skew at SS grows from the tree stage to routing (121.9 ps on the ECO's final database; 89.4 to
+  152.1 ps on the first pass). The worst hold miss (-64.2 ps at FF) is a scan
   connection from a root-store register on the register tree, clocked at 251.8 ps, to one
   behind a root-store clock gate on the upper tree, clocked at 357.3 ps: the gate's leaf
   buffer `clkbuf_leaf_52_clk` takes 99.4 ps behind `clkbuf_4_13__f_clk`, which drives 79.5 fF
@@ -171,7 +201,8 @@ Known weaknesses, found by tests, probes or reading, and not yet mended:
   reruns synthesis and every later stage.
 
 CI (`.ci/run`, which calls `make ci`) passes with an empty HOME; on the landing of commit
-6fdbd83 it passed in 1,637 s (27 minutes), most of it synthesis, placement and the mutants,
+9941762 it passed in 1,641 s (27 minutes), most of it synthesis, placement and the mutants,
+before the drain-order bench and the ECO's bench check (about five minutes more) joined it,
 against the 20 minutes aimed at.
 
 ## Tools
@@ -185,7 +216,7 @@ the protocol models.
 
 | command | result |
 |---|---|
-| `make ci` | the test command: unit benches, lock, design, bench, coverage and mutant checks, the flow through placement, the floorplan check and the early sign-off run |
+| `make ci` | the test command: unit benches, the drain-order bench at two and four lanes, lock, design, bench, coverage and mutant checks, the lock, design and bench checks with the ECO's configuration, the flow through placement, the floorplan check and the early sign-off run |
 | `make bench` | every bench run on the RTL |
 | `make unit` | the unit benches of the lanes and of the register block with the scan interlock (seconds) |
 | `make model` | the Murphi protocol models (outside CI, several minutes) |
@@ -196,8 +227,13 @@ the protocol models.
 | `make eco` | closure stage, not run on the current layout: the first ECO round: `hclk` chain, clock gates and clock-tree buffers sized up where their sinks are slow or late, nets slow on their routed wires, setup and hold repair in `func` on extracted wires, hold repair in `shift` in a session of its own, then one routing of the changed nets and of every net with a pin at the lower end of the root store's high macro's east pin edge (`ECO_REROUTE_ALL=1` routes the whole block again); the repair has a content stamp of its own, so a change to the routing alone reuses the repaired database |
 | `make eco_shift` | closure stage, not run on the current layout: a second ECO round in `shift`, from the first round's routed database: slow nets and hold in shift mode |
 | `make eco_last` | closure stage, not run on the current layout: the last ECO round, from the first round's routed database: nets slow on their extracted wires buffered, setup by sizing, pin and threshold swaps, hold in `func` and `shift`, and a routing of the changed nets alone |
+| `make drain-src` | the frozen RTL and tests copied to `build/drain/src` with `eco/drain_order.patch` applied |
+| `make drain-lanes` | the drain-order bench at two and four lanes: it must fail on the frozen RTL and pass on the patched copy (about four minutes) |
+| `make drain` | the drain-order ECO: synthesis of the patched RTL (the netlist for `equiv`), the change made by hand on `route-9`'s database with its nets routed again (up to five attempts for DRT-1231), and the final stage on the result in `build/drain/final` |
+| `make drain-views`, `make drain-checks` | the hand-off views and the project's own checks (four-state, scan shift, SLVT share, reserved tracks, clock report) of the ECO's final database |
 | `make final` | fill, netlist, DEF and GDS, from the routed database, or with `FINAL_FROM=eco` (or `eco_shift`, `eco_last`) from that ECO round's |
-| `make signoff` | every stage to GDS (no ECO round unless `FINAL_FROM` names one), the hand-off views, the project's own checks and the whole sign-off (about six and a half hours here: synthesis and placement 20 minutes, the tree 20, global routing 55, detailed routing 80, views and own checks 40, the whole sign-off run 2.5 hours); it has not run end to end as one command, and the sixth pass ran the same targets one at a time from an empty build folder |
+| `make signoff` | every stage to `route-9`'s database, the drain-order ECO, its views and own checks and the whole sign-off with the ECO's configuration (about six and a half hours here: synthesis and placement 20 minutes, the tree 20, global routing 55, detailed routing 80, the ECO 45, views and own checks 40, the whole sign-off run 2.5 hours); it has not run end to end as one command, and its parts ran one at a time |
+| `make signoff-frozen` | the same for the frozen design's own final database with `signoff/skikda_mee.toml` (no ECO) |
 
 Build products go to `build/`. The documents are in `doc/`: the specification, the
 interface, the integration notes and the design review. Run records are in `runs/`.
