@@ -174,7 +174,7 @@ $(DRAIN)/synth/inputs.sha256: $(DRAIN)/src/.patched
 $(DRAIN)/eco/inputs.sha256:   $(BUILD)/route/$(DESIGN).odb
 $(DRAIN)/final/inputs.sha256: $(DRAIN)/eco/$(DESIGN).odb
 
-.PHONY: drain drain-src drain-lanes drain-views drain-checks signoff-frozen
+.PHONY: drain drain-src drain-lanes drain-views drain-checks drain-equiv signoff-frozen
 
 $(DRAIN)/src/.patched: $(DRAIN_PATCH) $(RTL) $(DRAIN_TESTS)
 	rm -rf $(DRAIN)/src
@@ -204,6 +204,16 @@ $(DRAIN)/final/$(DESIGN).odb: $(DRAIN)/final/inputs.sha256
 	BUILD=$(DRAIN) FINAL_FROM=eco $(OPENROAD) -log $(DRAIN)/final/final.log flow/finish.tcl
 
 drain: $(DRAIN)/final/$(DESIGN).odb $(DRAIN)/synth/$(DESIGN).v
+
+# A second equiv reference: the frozen synthesis with the ECO's change, for
+# the lane accumulators that the resynthesis leaves undecided
+$(DRAIN)/netlist/$(DESIGN).v: $(BUILD)/synth/$(DESIGN).v eco/drain_netlist.py
+	@mkdir -p $(@D)
+	python3 eco/drain_netlist.py $< $@
+
+drain-equiv: drain $(DRAIN)/netlist/$(DESIGN).v
+	$(SIGNOFF) run $(DRAIN_CONFIG) --only equiv -D reference=$(DRAIN)/netlist/$(DESIGN).v -j 6 \
+	    --out $(BUILD)/signoff/drain_equiv_netlist
 
 drain-src: $(DRAIN)/src/.patched
 
@@ -244,7 +254,7 @@ views: final
 
 # The delivered layout is the drain-order ECO's, signed off with its own
 # configuration. The frozen design's database is judged by signoff-frozen.
-signoff: drain-views drain-checks
+signoff: drain-views drain-checks drain-equiv
 	$(SIGNOFF) run $(DRAIN_CONFIG) -j 8 --record
 
 signoff-frozen: views check-fourstate check-scan check-reserved check-clocks check-vt

@@ -147,3 +147,17 @@ reference=build/drain/netlist/skikda_mee.v`) is section 6.
 `md_wd_valid`, hold -64.2 ps at FF in both modes; port skew 50.2 ps at SS against 45.45 ps on 96
 port registers, clock slew 87.3 ps at TT on 7 pins; 2,566 pins over the slew limit at SS and 9
 drivers over their capacitance limit.
+
+6. Equivalence against the frozen synthesis
+===========================================
+
+`eco/drain_netlist.py` adds the same two cells to `synth-11`'s netlist, from which the layout
+comes, and `make drain-equiv` runs `equiv` with that netlist as the reference (run
+`signoff-drain-equiv-netlist`)::
+
+    PASS  equiv        6 of 6 items passed, 78 s
+
+Every register's next state, output, clock, reset and macro input of the final netlist is then
+proved equal to the frozen synthesis with the change. Together with `rtl` against the patched
+RTL this covers the ECO, but the configuration's own `equiv`, against the resynthesis, stays a
+miss in `signoff/pending`.

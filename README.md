@@ -43,7 +43,7 @@ electrical figures, to 0.1 ns of setup TNS.
 | reserved M7 tracks | no block wire, pin or supply shape | 20,790 M7 shapes of 173,158 routed nets, the supply, pins and fill clear of the 1,772 reserved tracks (project's check; a copy with a wire on a reserved track rejected) | met |
 | clock tree, SS | skew and insertion written down | `clk` 433.6 to 555.5 ps over 26,979 sinks, skew 121.9 ps (OCV skew 172.7 ps); `hclk` 455.2 to 458.7 ps over 106 sinks (project's clock report on extracted wires); sign-off `clocks`: port skew in `func` 50.2 ps at SS against 45.45 ps on 96 of 3,525 port registers (`mdc_rd_data[469]_reg`), 48.0 ps at TT and 46.7 ps at FF; clock slew 87.3 ps at TT against 60 ps on 7 of 27,071 register clock pins, in both modes | written down; sign-off `clocks` open |
 | electrical | slew 0.32 ns, capacitance per Liberty | sign-off `electrical`: 2,566 pins over the slew limit at SS (worst 0.64 ns), 1,233 at TT, 1,284 at FF; 9 drivers over their capacitance limit at SS (worst 29.5 fF against 23.04 fF), in both modes | missed |
-| drain-order ECO | a drained write reads back pass under any metadata back-pressure; layout changed only by the patch | the drain-order bench fails on the frozen RTL (5 of 49 stall starts, 8 of 40 command-channel points at two lanes) and passes on the patched copy at two and four lanes (`drain-lanes`); sign-off `frozen` passes (2 cells added, 8 nets rerouted, none moved); `rtl` passes; `equiv` undecided on 130 accumulator registers | met but for `equiv` |
+| drain-order ECO | a drained write reads back pass under any metadata back-pressure; layout changed only by the patch | the drain-order bench fails on the frozen RTL (5 of 49 stall starts, 8 of 40 command-channel points at two lanes) and passes on the patched copy at two and four lanes (`drain-lanes`); sign-off `frozen` passes (2 cells added, 8 nets rerouted, none moved); `rtl` passes; `equiv` undecided on 130 accumulator registers against the resynthesis and passes against `synth-11`'s netlist with the change | met but for `equiv` against the resynthesis |
 | mutants | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 (sign-off `mutants`) | met |
 | coverage | 90% of lines and branches | 99.05% of lines, 98.68% of branches (sign-off `coverage` on the patched RTL with both benches) | met |
 
@@ -103,7 +103,9 @@ Open, on the ECO's final database: sign-off's `equiv`, `slack`, `clocks` and `el
 `equiv` leaves the next states of 130 accumulator bits of the hash lanes undecided against the
 patched RTL's own synthesis, which maps their XOR trees differently from `synth-11`; `rtl`
 passes against the patched RTL with the same accumulators resting on random runs, as on the
-frozen design. Setup misses by 249.0 ps at SS, the worst paths on long wires from
+frozen design. Against `synth-11`'s netlist with the same change made by
+`eco/drain_netlist.py`, `equiv` passes all six items (`make drain-equiv`, run
+`signoff-drain-equiv-netlist`). Setup misses by 249.0 ps at SS, the worst paths on long wires from
 bank 0's high data macro to the crossbar, and hold by 64.2 ps at FF, its worst on a scan
 connection; 2,566 pins miss the slew limit on their routed wires. The stage that mends these is the ECO round
 after routing (`make eco`, then `FINAL_FROM=eco make final`): setup, hold and slow-net repair
@@ -230,9 +232,10 @@ the protocol models.
 | `make drain-src` | the frozen RTL and tests copied to `build/drain/src` with `eco/drain_order.patch` applied |
 | `make drain-lanes` | the drain-order bench at two and four lanes: it must fail on the frozen RTL and pass on the patched copy (about four minutes) |
 | `make drain` | the drain-order ECO: synthesis of the patched RTL (the netlist for `equiv`), the change made by hand on `route-9`'s database with its nets routed again (up to five attempts for DRT-1231), and the final stage on the result in `build/drain/final` |
+| `make drain-equiv` | `equiv` of the ECO's final netlist against `synth-11`'s netlist with the same change (`eco/drain_netlist.py`) |
 | `make drain-views`, `make drain-checks` | the hand-off views and the project's own checks (four-state, scan shift, SLVT share, reserved tracks, clock report) of the ECO's final database |
 | `make final` | fill, netlist, DEF and GDS, from the routed database, or with `FINAL_FROM=eco` (or `eco_shift`, `eco_last`) from that ECO round's |
-| `make signoff` | every stage to `route-9`'s database, the drain-order ECO, its views and own checks and the whole sign-off with the ECO's configuration (about six and a half hours here: synthesis and placement 20 minutes, the tree 20, global routing 55, detailed routing 80, the ECO 45, views and own checks 40, the whole sign-off run 2.5 hours); it has not run end to end as one command, and its parts ran one at a time |
+| `make signoff` | every stage to `route-9`'s database, the drain-order ECO, its views and own checks, `make drain-equiv` and the whole sign-off with the ECO's configuration (about six and a half hours here: synthesis and placement 20 minutes, the tree 20, global routing 55, detailed routing 80, the ECO 45, views and own checks 40, the whole sign-off run 2.5 hours); it has not run end to end as one command, and its parts ran one at a time |
 | `make signoff-frozen` | the same for the frozen design's own final database with `signoff/skikda_mee.toml` (no ECO) |
 
 Build products go to `build/`. The documents are in `doc/`: the specification, the
