@@ -205,7 +205,7 @@ Known weaknesses, found by tests, probes or reading, and not yet mended:
 CI (`.ci/run`, which calls `make ci`) passes with an empty HOME; on the landing of commit
 9941762 it passed in 1,641 s (27 minutes), most of it synthesis, placement and the mutants,
 before the drain-order bench and the ECO's bench check joined it. With them, `make ci` from a
-clean clone of commit 03ff391 passed here in about 35 minutes, against the 20 minutes aimed at.
+clean clone of commit 03ff391 passed here in about 26 minutes, against the 20 minutes aimed at.
 
 ## Tools
 
