@@ -174,7 +174,7 @@ $(DRAIN)/synth/inputs.sha256: $(DRAIN)/src/.patched
 $(DRAIN)/eco/inputs.sha256:   $(BUILD)/route/$(DESIGN).odb
 $(DRAIN)/final/inputs.sha256: $(DRAIN)/eco/$(DESIGN).odb
 
-.PHONY: drain drain-src drain-lanes drain-views drain-checks drain-equiv signoff-frozen
+.PHONY: release-probes drain drain-src drain-lanes drain-views drain-checks drain-equiv signoff-frozen
 
 $(DRAIN)/src/.patched: $(DRAIN_PATCH) $(RTL) $(DRAIN_TESTS)
 	rm -rf $(DRAIN)/src
@@ -280,10 +280,15 @@ bench:
 unit:
 	BUILD_DIR=$(BUILD)/unit tb/unit/run_lane_csr.sh
 
-# The test command: unit benches, function checks with mutants, the flow through
-# placement, the floorplan and scan check and the early sign-off run on the
-# placed design.
-ci: unit drain-lanes place check-placed
+# The bench's reset-release checks on four probe copies of the reset
+# synchronizer, each moving one release by one edge: every probe must fail.
+release-probes:
+	scripts/release_probes.sh
+
+# The test command: unit benches, the reset-release probes, the drain-order
+# bench, function checks with mutants, the flow through placement, the
+# floorplan and scan check and the early sign-off run on the placed design.
+ci: unit release-probes drain-lanes place check-placed
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 12 --out $(BUILD)/signoff/function
 	$(SIGNOFF) run $(DRAIN_CONFIG) --only lock,design,bench -j 12 --out $(BUILD)/signoff/drain_function
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/place/$(DESIGN).odb -j 12

@@ -1085,6 +1085,14 @@ divided by lines must not exceed 8.0. The second is the lookup latency, `lookup_
 every run that measures lookups prints with its worst case, and which must be exactly 6 at its
 minimum and its maximum over the runs.
 
+The bench also judges both resets' release edges at the ports in every run. After each core
+reset, every ready of the ports on `clk` must be low at the first four rising `clk` edges after
+`rst_n` rises and, with `test_mode` low, high at the fifth (interface specification, section
+8.2). The register run reads ID with its address phase sampled at the second and at the third
+rising `hclk` edge after `hresetn` rises, and must get 0 and then the ID (interface
+specification, section 8.3). Four copies of the reset synchronizer, each moving one release by
+one edge, must fail that run (`make release-probes`).
+
 The project's own scripts measure the scan chains, the four-state reset check, the reserved
 tracks, the SLVT share (at most 25% of cells), utilization, skew and insertion delay. The block
 is flat, so no timing across a hierarchy applies.

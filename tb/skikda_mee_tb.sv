@@ -355,6 +355,31 @@ module skikda_mee_tb;
             board.fail("fabric reset ports", "hreadyout low or hresp high during the fabric reset");
     end
 
+    // Interface specification 8.2: every ready of the ports on clk is first high at the fifth
+    // rising clk edge after rst_n rises. release_edge holds the number of rising edges since
+    // rst_n rose, so it reads 0 at the first one; counting starts after the first assertion.
+    int  release_edge     = 0;
+    bit  release_armed    = 0;
+    int  releases_checked = 0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            release_edge  <= 0;
+            release_armed <= 1;
+        end else if (release_armed && release_edge < 5) begin
+            release_edge <= release_edge + 1;
+            if (release_edge < 4 && (sch_req_ready || aes_pad_ready || aes_ct_ready || md_rd_ready))
+                board.fail("core release edge", $sformatf("a ready high at rising clk edge %0d after rst_n rose (%b%b%b%b)",
+                           release_edge + 1, sch_req_ready, aes_pad_ready, aes_ct_ready, md_rd_ready));
+            if (release_edge == 4 && !test_mode) begin
+                releases_checked <= releases_checked + 1;
+                if (!(sch_req_ready && aes_pad_ready && aes_ct_ready && md_rd_ready))
+                    board.fail("core release edge", $sformatf("a ready low at rising clk edge 5 after rst_n rose (%b%b%b%b)",
+                               sch_req_ready, aes_pad_ready, aes_ct_ready, md_rd_ready));
+            end
+        end
+    end
+
     // quiet cycles: no traffic at any port and nothing queued in the neighbours
     always @(posedge clk) begin
         if (sch_req_valid || sch_rsp_valid || aes_preq_valid || aes_pad_valid || aes_ct_valid || md_cmd_valid ||
@@ -2138,6 +2163,9 @@ module skikda_mee_tb;
             fabric_reset_pulse(FABRIC_RESET_MIN);
         join
         recover_after_core_reset("both resets");
+        board.expect_true(releases_checked == 4, "core release edges",
+                          $sformatf("%0d core reset releases, each ready first high at the fifth clk edge",
+                          releases_checked));
     endtask
 
     // ------------------------------------------------------------------------
@@ -2244,6 +2272,22 @@ module skikda_mee_tb;
         csr_access(0, CSR_MD_BASE, 32'h0, 3'd2, value, response);
         board.expect_true(answer == OKAY && value == {20'h0, METADATA}, "access after fabric release",
                           $sformatf("write answered %0d, MD_BASE then %h", answer, value));
+
+        // Interface specification 8.3: the fabric reset ends at the second rising hclk edge after
+        // hresetn rises. An ID read whose address phase is sampled at that edge has no effect and
+        // reads 0 with OKAY; one sampled at the third edge is served. fabric_reset_pulse returns
+        // 0.1 ns after an hclk edge with hresetn high, and the master drives a queued transfer at
+        // the next edge, so the read queued then is sampled at the second edge after the rise.
+        fabric_reset_pulse(FABRIC_RESET_MIN);
+        csr_access(0, CSR_ID, 32'h0, 3'd2, value, answer);
+        board.expect_true(answer == OKAY && value == 32'h0, "read at the fabric release edge",
+                          $sformatf("ID read sampled at the second hclk edge answered %0d with %h", answer, value));
+        fabric_reset_pulse(FABRIC_RESET_MIN);
+        @(posedge hclk);
+        #0.1;
+        csr_access(0, CSR_ID, 32'h0, 3'd2, value, answer);
+        board.expect_true(answer == OKAY && value == ENGINE_ID, "read after the fabric release edge",
+                          $sformatf("ID read sampled at the third hclk edge answered %0d with %h", answer, value));
 
         // fabric reset in each hclk cycle of an initialization command
         setup_engine(24'h30, 25'd1);
