@@ -105,3 +105,6 @@ drain-final,THREADS=10 make drain and make drain-views (commit baa842d): final s
 checks-drain,make drain-checks on drain-final (tree of commit baa842d): FOURSTATE PASS on the patched RTL; SCAN PASS (16 chains of 1690 or 1691 flops; 257 key flops clear; leak runs 0 of 1731 samples in both pairs; 8 gated outputs on 3446 edges; broken copy rejected); VT 3022 of 171244 cells SLVT (1.76%); reserved M7 PASS (20790 shapes of 173158 routed nets; copy with a wire on a reserved track rejected); CLOCKS PASS in func and shift at SS and FF (clk 433.6 to 555.5 ps; skew 121.9 ps; hclk 455.2 to 458.7 ps),checks,,,,,,
 signoff-drain-whole,signoff run signoff/skikda_mee_drain.toml -j 8 --record on drain-final from the tree of commit baa842d; 8871 s; SIGNOFF FAIL: 25 passed (frozen with 2 cells added and 8 nets rerouted; goals; bench; coverage 99.05% lines 98.68% branches; mutants 26 of 30 and 19 of 20; gatesim 24; rtl; crossings; routing; drc; lvs; ir VDD 2.07% VSS 1.38%; power 134.3 mW); equiv error: 130 accumulator registers undecided against drain-synth; open: slack (func SS -249.0 ps; 6348 endpoints; TNS -359.8 ns; hold FF -64.2 ps); clocks (port skew 50.2 ps at SS on 96 registers; clock slew 87.3 ps at TT on 7 pins); electrical (2566 slew pins; 9 capacitance drivers),signoff,-249.0,-359800,-64.2,,0,
 signoff-drain-equiv-netlist,make drain-equiv (signoff run signoff/skikda_mee_drain.toml --only equiv -D reference=build/drain/netlist/skikda_mee.v -j 6) on drain-final: synth-11's netlist with the ECO's change by eco/drain_netlist.py as reference; 78 s; equiv PASS (6 of 6 items),signoff,,,,,,
+function-release,signoff run signoff/skikda_mee.toml --only lock,design,bench,coverage,mutants -j 8 on the tree of commit 13f4554 (bench with the reset release checks): bench 16 of 16; coverage 99.05% lines 98.68% branches; mutants 26 of 30 and 19 of 20 (survivors 2 10 14 27 and control 95),signoff,,,,,,
+bench-fanout-mut,signoff run signoff/skikda_mee.toml --only design,bench -j 6 on a copy of the tree of commit 13f4554 with the fanout condition of rtl/mee_reset_sync.v inverted: bench 0 of 12; every run fails core release edge at cycle 13,signoff,,,,,,
+release-probes,make release-probes on the tree of commit 13f4554: RTL passes test=csr; probes fanout_inverted fabric_late fabric_early core_late each fail with their named check; 90 s,bench,,,,,,
