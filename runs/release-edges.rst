@@ -14,20 +14,24 @@ The top-level bench judges the release edge of both resets at the ports
   OKAY and the ID) (checks `read at the fabric release edge` and `read after the fabric
   release edge`).
 
-Runs, all on the tree of commit 13f4554:
+Runs, all with the bench of commit 13f4554:
 
-================== =====================================================================
-run                result
-================== =====================================================================
-function-release   `signoff run signoff/skikda_mee.toml --only lock,design,bench,coverage,mutants -j 8`:
-                   bench 16 of 16 items; coverage 99.05% of lines, 98.68% of branches;
-                   mutants 26 of 30 and 19 of 20, survivors 2, 10, 14, 27 and control 95
-bench-fanout-mut   `signoff run signoff/skikda_mee.toml --only design,bench -j 6` on a copy
-                   with `if (!(COPIES > 1))` at line 30 of `rtl/mee_reset_sync.v`:
-                   bench 0 of 12 items, every run first fails `core release edge` at
-                   cycle 13 (readies high at the fourth edge)
-release-probes     `make release-probes` (`scripts/release_probes.sh`), 90 s
-================== =====================================================================
+====================== ===========================================================================
+run                    result
+====================== ===========================================================================
+function-release       `signoff run signoff/skikda_mee.toml --only lock,design,bench,coverage,mutants -j 8`:
+                       bench 16 of 16 items; coverage 99.05% of lines, 98.68% of branches;
+                       mutants 26 of 30 and 19 of 20, survivors 2, 10, 14, 27 and control 95
+bench-fanout-mut       `signoff run signoff/skikda_mee.toml --only design,bench -j 6` on a copy
+                       with `if (!(COPIES > 1))` at line 30 of `rtl/mee_reset_sync.v`:
+                       bench 0 of 12 items, every run first fails `core release edge` at
+                       cycle 13 (readies high at the fourth edge)
+release-probes         `make release-probes` (`scripts/release_probes.sh`), 90 s
+gatesim-release-synth  `signoff run signoff/skikda_mee.toml --only gatesim -j 12` on `synth-12`
+                       (synthesis of the same RTL, 140,522 cells as `synth-11`): all 12 runs pass
+                       on the netlist from three random starts and from all ones; the final
+                       netlist's item ends in error, since no final database was built for it
+====================== ===========================================================================
 
 The probes are copies of `rtl/mee_reset_sync.v` made by the script: `fanout_inverted` (the
 fanout condition inverted: core reset one edge early, fabric reset one edge late),

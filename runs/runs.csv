@@ -108,3 +108,5 @@ signoff-drain-equiv-netlist,make drain-equiv (signoff run signoff/skikda_mee_dra
 function-release,signoff run signoff/skikda_mee.toml --only lock,design,bench,coverage,mutants -j 8 on the tree of commit 13f4554 (bench with the reset release checks): bench 16 of 16; coverage 99.05% lines 98.68% branches; mutants 26 of 30 and 19 of 20 (survivors 2 10 14 27 and control 95),signoff,,,,,,
 bench-fanout-mut,signoff run signoff/skikda_mee.toml --only design,bench -j 6 on a copy of the tree of commit 13f4554 with the fanout condition of rtl/mee_reset_sync.v inverted: bench 0 of 12; every run fails core release edge at cycle 13,signoff,,,,,,
 release-probes,make release-probes on the tree of commit 13f4554: RTL passes test=csr; probes fanout_inverted fabric_late fabric_early core_late each fail with their named check; 90 s,bench,,,,,,
+synth-12,make synth on the tree of commit 667930e (RTL and synthesis script as synth-11) from an empty build folder; 140522 cells in sign-off's count as synth-11; about 5 minutes,synth,,,,,,
+gatesim-release-synth,signoff run signoff/skikda_mee.toml --only gatesim -j 12 on synth-12 with the bench of commit 13f4554 (reset release checks): synth 12 of 12 runs pass from seed1 seed2 seed3 and ones; final item error: no final database built in this run's build folder; 265 s,signoff,,,,,,

@@ -33,6 +33,7 @@ electrical figures, to 0.1 ns of setup TNS.
 | hold at FF | met | sign-off `slack`: `func` FF -64.2 ps, 1,955 endpoints (-26.6 ns), `shift` FF -64.2 ps, 1,996 endpoints, the worst on scan connections in the root store (`u_xbar.u_root.increment_select[27]_reg` to `u_xbar.root_block[148]_reg/SI`); also -53.3 ps at SS and -58.6 ps at TT | missed |
 | throughput of reads, `HASH_LANES` = 2 | at most 8 cycles a line per lane (one line every 4 cycles, 17.6 GB/s), writes not rated | 2040 x 2 / 511 = 7.98 (`test=workload`) | met on RTL |
 | counter-cache lookup | exactly 6 cycles at every bank and the root store | 6 at minimum and maximum (`test=latency`) | met on RTL |
+| reset release | every ready on `clk` first high at the fifth rising `clk` edge after `rst_n` rises; an AHB transfer sampled at the second `hclk` edge after `hresetn` rises has no effect, one at the third is served | the bench checks every core release in all 12 runs and reads ID at both `hclk` edges in `test=csr` (`function-release`); a copy with the reset synchronizer's fanout condition inverted fails all 12 runs (`bench-fanout-mut`), and four probe copies, each moving one release by one edge, fail `test=csr` (`release-probes`, `runs/release-edges.rst`) | met on RTL |
 | size | about 50,000 cells; sign-off bar 150,000 cells | 140,536 cells in synthesis's count (`synth-11`; sign-off counts 140,522, `size` PASS), 164,292 placed, 171,244 function cells (taps and fill left out) in the final database; 27,069 flops, 14 macros | bar met; planned size missed |
 | outline | 1.5 to 1, 52% starting utilization | die 340.20 x 226.80 um, core 331.56 x 218.16 um, frozen; 52.3% at the floorplan, 55% placed | met |
 | SLVT share | at most 25% of cells | 3,022 of 171,244 cells, 1.76% (project's check) | met |
@@ -44,8 +45,8 @@ electrical figures, to 0.1 ns of setup TNS.
 | clock tree, SS | skew and insertion written down | `clk` 433.6 to 555.5 ps over 26,979 sinks, skew 121.9 ps (OCV skew 172.7 ps); `hclk` 455.2 to 458.7 ps over 106 sinks (project's clock report on extracted wires); sign-off `clocks`: port skew in `func` 50.2 ps at SS against 45.45 ps on 96 of 3,525 port registers (`mdc_rd_data[469]_reg`), 48.0 ps at TT and 46.7 ps at FF; clock slew 87.3 ps at TT against 60 ps on 7 of 27,071 register clock pins, in both modes | written down; sign-off `clocks` open |
 | electrical | slew 0.32 ns, capacitance per Liberty | sign-off `electrical`: 2,566 pins over the slew limit at SS (worst 0.64 ns), 1,233 at TT, 1,284 at FF; 9 drivers over their capacitance limit at SS (worst 29.5 fF against 23.04 fF), in both modes | missed |
 | drain-order ECO | a drained write reads back pass under any metadata back-pressure; layout changed only by the patch | the drain-order bench fails on the frozen RTL (5 of 49 stall starts, 8 of 40 command-channel points at two lanes) and passes on the patched copy at two and four lanes (`drain-lanes`); sign-off `frozen` passes (2 cells added, 8 nets rerouted, none moved); `rtl` passes; `equiv` undecided on 130 accumulator registers against the resynthesis and passes against `synth-11`'s netlist with the change | met but for `equiv` against the resynthesis |
-| mutants | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 (sign-off `mutants`) | met |
-| coverage | 90% of lines and branches | 99.05% of lines, 98.68% of branches (sign-off `coverage` on the patched RTL with both benches) | met |
+| mutants | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 (sign-off `mutants`; the same with the reset release checks on the frozen RTL, `function-release`) | met |
+| coverage | 90% of lines and branches | 99.05% of lines, 98.68% of branches (sign-off `coverage` on the patched RTL with both benches; the same on the frozen RTL with the reset release checks, `function-release`) | met |
 
 Earlier passes, each with its run record; their netlists are of older RTL, and none of their
 databases is kept:
@@ -63,7 +64,8 @@ databases is kept:
 Closed: the specification, interface, integration notes and design review table; both
 Murphi protocol models (`make model`); the full RTL at two lanes with the drain-order patch,
 which passes every run of the bench, of the drain-order bench (at two and four lanes) and of
-the unit benches, the four-state reset check and the mutant and coverage bars;
+the unit benches, the four-state reset check and the mutant and coverage bars, and whose
+reset release edges the bench checks at the ports (`runs/release-edges.rst`);
 synthesis under the size bar; the floorplan, power grid and placement of the full design with
 the floorplan check passing; the clock tree with its macro clock drivers; detailed routing of
 the frozen RTL with no router violation (`route-9`) and the drain-order ECO on it with none
@@ -98,6 +100,12 @@ that the sequencer's read of that MAC line follows the write in command order (s
 passes on the patched copy at two and four lanes (`make drain-lanes`). The patched RTL
 synthesizes to 141,067 cells in the synthesis script's count (`drain-synth`), and
 `eco/drain_order.tcl` makes the change on `route-9`'s database with one OA21 and one buffer.
+
+The whole sign-off run `signoff-drain-whole` ran the bench before its reset release checks
+were added. With them, `bench`, `coverage` and `mutants` ran again on the frozen RTL
+(`function-release`), and `gatesim` on a new synthesis of the same RTL (`synth-12`, all 12
+runs from four starts; run `gatesim-release-synth`). Neither the frozen design's nor the
+ECO's final netlist has run the new checks: their databases were not rebuilt for it.
 
 Open, on the ECO's final database: sign-off's `equiv`, `slack`, `clocks` and `electrical`.
 `equiv` leaves the next states of 130 accumulator bits of the hash lanes undecided against the
@@ -155,7 +163,7 @@ Known weaknesses, found by tests, probes or reading, and not yet mended:
 - Sign-off's `bench` check runs the 12 runs of the top-level bench and not the drain-order
   bench, which sign-off counts for coverage and mutants only (`[[extra_bench]]`). Its verdicts
   come from `scripts/drain_lanes.sh`. The drain-order bench repeats the top-level bench's
-  set-up and register tasks, since the frozen bench stays unchanged.
+  set-up and register tasks.
 - Word 0 of each lane's staging array in `mee_front_lanes` is never written, because that word
   goes straight to the lane. Since commit aebd153 a step reads zero at pointer 0, a value that
   never occurs in a step, instead of that word, for sign-off's `rtl` check. Yosys still warns
@@ -218,9 +226,10 @@ the protocol models.
 
 | command | result |
 |---|---|
-| `make ci` | the test command: unit benches, the drain-order bench at two and four lanes, lock, design, bench, coverage and mutant checks, the lock, design and bench checks with the ECO's configuration, the flow through placement, the floorplan check and the early sign-off run |
+| `make ci` | the test command: unit benches, the reset-release probes, the drain-order bench at two and four lanes, lock, design, bench, coverage and mutant checks, the lock, design and bench checks with the ECO's configuration, the flow through placement, the floorplan check and the early sign-off run |
 | `make bench` | every bench run on the RTL |
 | `make unit` | the unit benches of the lanes and of the register block with the scan interlock (seconds) |
+| `make release-probes` | the bench's register run on the RTL, which must pass, and on four copies of the reset synchronizer, each moving one release by one edge, which must fail with the check named in `scripts/release_probes.sh` (about 90 seconds) |
 | `make model` | the Murphi protocol models (outside CI, several minutes) |
 | `make place` | synthesis, scan flops, floorplan, grid (with the stub ends and the tag macros' straps) and placement |
 | `make cts` | clock gate splitting, clock trees, macro clock drivers, clock gates moved to tree nets nearer the register arrival, `hclk` chain, setup and hold repair |
