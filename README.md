@@ -214,6 +214,8 @@ CI (`.ci/run`, which calls `make ci`) passes with an empty HOME; on the landing 
 9941762 it passed in 1,641 s (27 minutes), most of it synthesis, placement and the mutants,
 before the drain-order bench and the ECO's bench check joined it. With them, `make ci` from a
 clean clone of commit 03ff391 passed here in about 26 minutes, against the 20 minutes aimed at.
+With the reset-release probes added, `.ci/run` from a clean clone of commit 6ba2992 with an
+empty HOME passed here in 31.7 minutes, beside a flow run on 12 threads.
 
 ## Tools
 
