@@ -47,3 +47,14 @@ Output of `release-probes`::
     fabric_early: BENCH FAIL (as-expected) BENCH FAIL read at the fabric release edge at cycle 2130: ID read sampled at the second hclk edge answered 0 with 4d454501
     core_late: BENCH FAIL (as-expected) BENCH FAIL core release edge at cycle 14: a ready low at rising clk edge 5 after rst_n rose (0000)
     RELEASE PROBES PASS
+
+The script on the bench before the release checks (the tree of commit c6ab58e with the
+script of commit 13f4554, run `release-probes-old-bench`) ends in RELEASE PROBES FAIL: every
+probe passes `test=csr` there::
+
+    rtl: BENCH PASS (as-expected) SUMMARY test=csr checks=20 errors=0 cycles=18752 requests=202
+    fanout_inverted: BENCH PASS (UNEXPECTED) SUMMARY test=csr checks=20 errors=0 cycles=18745 requests=202
+    fabric_late: BENCH PASS (UNEXPECTED) SUMMARY test=csr checks=20 errors=0 cycles=18752 requests=202
+    fabric_early: BENCH PASS (UNEXPECTED) SUMMARY test=csr checks=20 errors=0 cycles=18763 requests=202
+    core_late: BENCH PASS (UNEXPECTED) SUMMARY test=csr checks=20 errors=0 cycles=18752 requests=202
+    RELEASE PROBES FAIL: a run ended otherwise than expected

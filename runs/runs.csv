@@ -110,3 +110,4 @@ bench-fanout-mut,signoff run signoff/skikda_mee.toml --only design,bench -j 6 on
 release-probes,make release-probes on the tree of commit 13f4554: RTL passes test=csr; probes fanout_inverted fabric_late fabric_early core_late each fail with their named check; 90 s,bench,,,,,,
 synth-12,make synth on the tree of commit 667930e (RTL and synthesis script as synth-11) from an empty build folder; 140522 cells in sign-off's count as synth-11; about 5 minutes,synth,,,,,,
 gatesim-release-synth,signoff run signoff/skikda_mee.toml --only gatesim -j 12 on synth-12 with the bench of commit 13f4554 (reset release checks): synth 12 of 12 runs pass from seed1 seed2 seed3 and ones; final item error: no final database built in this run's build folder; 265 s,signoff,,,,,,
+release-probes-old-bench,scripts/release_probes.sh of commit 13f4554 on the tree of commit c6ab58e (bench without the reset release checks): RELEASE PROBES FAIL; the RTL and all four probes pass test=csr; 88 s,bench,,,,,,
