@@ -31,6 +31,11 @@ gatesim-release-synth  `signoff run signoff/skikda_mee.toml --only gatesim -j 12
                        (synthesis of the same RTL, 140,522 cells as `synth-11`): all 12 runs pass
                        on the netlist from three random starts and from all ones; the final
                        netlist's item ends in error, since no final database was built for it
+gatesim-release-drain  `signoff run signoff/skikda_mee_drain.toml --only gatesim -j 12` on the
+                       ECO's final netlist of `drain-eco-2` (the ECO on `route-10`, a rebuild from
+                       an empty build folder whose router and ECO figures repeat `route-9`'s and
+                       `drain-eco`'s) and the patched RTL's synthesis: 24 of 24 items, all 12 runs
+                       on each netlist from three random starts and from all ones
 ====================== ===========================================================================
 
 The probes are copies of `rtl/mee_reset_sync.v` made by the script: `fanout_inverted` (the

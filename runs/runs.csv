@@ -111,3 +111,6 @@ release-probes,make release-probes on the tree of commit 13f4554: RTL passes tes
 synth-12,make synth on the tree of commit 667930e (RTL and synthesis script as synth-11) from an empty build folder; 140522 cells in sign-off's count as synth-11; about 5 minutes,synth,,,,,,
 gatesim-release-synth,signoff run signoff/skikda_mee.toml --only gatesim -j 12 on synth-12 with the bench of commit 13f4554 (reset release checks): synth 12 of 12 runs pass from seed1 seed2 seed3 and ones; final item error: no final database built in this run's build folder; 265 s,signoff,,,,,,
 release-probes-old-bench,scripts/release_probes.sh of commit 13f4554 on the tree of commit c6ab58e (bench without the reset release checks): RELEASE PROBES FAIL; the RTL and all four probes pass test=csr; 88 s,bench,,,,,,
+route-10,make place cts groute route at THREADS=12 on synth-12 from an empty build folder (flow of commit 166f576 as route-9; tree of commit 6ba2992): groute 326 overflow and 3093303 um as groute-11; router violations 82381 15653 13221 458 57 43 43 5 5 0 as route-9; stage extraction at SS worst setup -249.0 ps TNS -329.36 ns hold -64.0 ps as route-9; about 2.5 hours beside the clean-clone CI run,route,-249.0,-329360.5,-64.0,,0,
+drain-eco-2,route-10 database; THREADS=10 make drain (eco/drain_order.tcl as drain-eco; tree of commit 6ba2992): first attempt stopped on DRT-1231 as drain-eco; second attempt violations 34 2 1 0 as drain-eco; then the final stage into build/drain/final; drain-synth again 141067 cells,eco,,,,,0,
+gatesim-release-drain,signoff run signoff/skikda_mee_drain.toml --only gatesim -j 12 with the bench of commit 13f4554 (reset release checks) on drain-eco-2's final netlist and the patched RTL's synthesis: 24 of 24 items (12 runs on each netlist from seed1 seed2 seed3 and ones); 869 s,signoff,,,,,,

@@ -33,7 +33,7 @@ electrical figures, to 0.1 ns of setup TNS.
 | hold at FF | met | sign-off `slack`: `func` FF -64.2 ps, 1,955 endpoints (-26.6 ns), `shift` FF -64.2 ps, 1,996 endpoints, the worst on scan connections in the root store (`u_xbar.u_root.increment_select[27]_reg` to `u_xbar.root_block[148]_reg/SI`); also -53.3 ps at SS and -58.6 ps at TT | missed |
 | throughput of reads, `HASH_LANES` = 2 | at most 8 cycles a line per lane (one line every 4 cycles, 17.6 GB/s), writes not rated | 2040 x 2 / 511 = 7.98 (`test=workload`) | met on RTL |
 | counter-cache lookup | exactly 6 cycles at every bank and the root store | 6 at minimum and maximum (`test=latency`) | met on RTL |
-| reset release | every ready on `clk` first high at the fifth rising `clk` edge after `rst_n` rises; an AHB transfer sampled at the second `hclk` edge after `hresetn` rises has no effect, one at the third is served | the bench checks every core release in all 12 runs and reads ID at both `hclk` edges in `test=csr` (`function-release`); a copy with the reset synchronizer's fanout condition inverted fails all 12 runs (`bench-fanout-mut`), and four probe copies, each moving one release by one edge, fail `test=csr` (`release-probes`, `runs/release-edges.rst`) | met on RTL |
+| reset release | every ready on `clk` first high at the fifth rising `clk` edge after `rst_n` rises; an AHB transfer sampled at the second `hclk` edge after `hresetn` rises has no effect, one at the third is served | the bench checks every core release in all 12 runs and reads ID at both `hclk` edges in `test=csr` (`function-release`), also on the ECO's final netlist (`gatesim-release-drain`); a copy with the reset synchronizer's fanout condition inverted fails all 12 runs (`bench-fanout-mut`), and four probe copies, each moving one release by one edge, fail `test=csr` (`release-probes`, `runs/release-edges.rst`) | met on RTL |
 | size | about 50,000 cells; sign-off bar 150,000 cells | 140,536 cells in synthesis's count (`synth-11`; sign-off counts 140,522, `size` PASS), 164,292 placed, 171,244 function cells (taps and fill left out) in the final database; 27,069 flops, 14 macros | bar met; planned size missed |
 | outline | 1.5 to 1, 52% starting utilization | die 340.20 x 226.80 um, core 331.56 x 218.16 um, frozen; 52.3% at the floorplan, 55% placed | met |
 | SLVT share | at most 25% of cells | 3,022 of 171,244 cells, 1.76% (project's check) | met |
@@ -103,9 +103,13 @@ synthesizes to 141,067 cells in the synthesis script's count (`drain-synth`), an
 
 The whole sign-off run `signoff-drain-whole` ran the bench before its reset release checks
 were added. With them, `bench`, `coverage` and `mutants` ran again on the frozen RTL
-(`function-release`), and `gatesim` on a new synthesis of the same RTL (`synth-12`, all 12
-runs from four starts; run `gatesim-release-synth`). Neither the frozen design's nor the
-ECO's final netlist has run the new checks: their databases were not rebuilt for it.
+(`function-release`), and `gatesim` passed on a new synthesis of the same RTL (`synth-12`,
+run `gatesim-release-synth`) and, with the ECO's configuration, on the ECO's final netlist and
+the patched RTL's synthesis (24 of 24 items, run `gatesim-release-drain`). That final netlist
+comes from a rebuild from an empty build folder (`route-10`, `drain-eco-2`) whose overflow,
+router violations, routed timing and ECO routing repeat `groute-11`, `route-9` and
+`drain-eco`. The other checks of `signoff-drain-whole` did not run again, and the frozen
+design's own final netlist has not run the new checks.
 
 Open, on the ECO's final database: sign-off's `equiv`, `slack`, `clocks` and `electrical`.
 `equiv` leaves the next states of 130 accumulator bits of the hash lanes undecided against the
